@@ -99,3 +99,44 @@ proc count_cells {} {
 }
 
 source flow/lib/checks.tcl
+
+# Setup repair can string dozens of single-fanout rebuffer cells on one path and then fail on
+# it. Each such chain is removed by name, since remove_buffers without names strips every
+# buffer in the block, the clock tree included.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set input_driver ""
+        set output_loads {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set driver [driver_iterm $net]
+                if {$driver ne ""} {
+                    set input_driver [[$driver getInst] getName]
+                }
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend output_loads [[$load getInst] getName]
+                    }
+                }
+            }
+        }
+        if {[string match rebuffer* $input_driver]
+            || ([llength $output_loads] == 1 && [string match rebuffer* [lindex $output_loads 0]])} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "rebuffer cells in chains: [llength $chained]"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+    }
+}

@@ -11,6 +11,12 @@ read_constraints
 
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns
+remove_rebuffer_chains
+detailed_placement
+
+# second pass without new buffers, on every violating endpoint
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement

@@ -34,8 +34,10 @@ simplemap t:\$*dff*
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # generic synthesis
+# Its generic abc pass is left out, because it maps for area and turns the prefix adders
+# into ripple chains that the mapping for delay below cannot undo.
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -booth -extra-map $kogge_stone -run coarse:check
+synth -top $top -flatten -booth -noabc -extra-map $kogge_stone -run coarse:check
 opt -purge
 
 # flops, never the scan or spare variants
