@@ -47,12 +47,29 @@ module eq_lane #(
     localparam int OUT_DEPTH = (lane_pkg::slot_lifetime(HEAD) + lane_pkg::slot_length(HEAD) - 1)
                                / lane_pkg::slot_length(HEAD) + 1;
 
+    // reset stage
+    // Every register of the lane takes its reset from this stage and not from the pin, because
+    // the top's budget leaves too little of the cycle to fan the pin out to all of them.
+    // Test mode bypasses it like the synchronizers of the top.
+    logic reset_stage;
+    logic lane_rst_n;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_stage <= 1'b0;
+        end else begin
+            reset_stage <= 1'b1;
+        end
+    end
+
+    assign lane_rst_n = test_mode ? rst_n : reset_stage;
+
     // schedule
     logic [4:0] tail_phase;
 
     lane_schedule u_schedule (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (lane_rst_n),
         .tail_phase (tail_phase)
     );
 
@@ -87,7 +104,7 @@ module eq_lane #(
 
     lane_input_buffer u_buffer (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (lane_rst_n),
         .scan_en        (scan_en),
         .car_valid      (car_valid),
         .car_first      (car_first),
@@ -144,7 +161,7 @@ module eq_lane #(
 
     lane_maps u_maps (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (lane_rst_n),
         .scan_en       (scan_en),
         .read_request  (read_request),
         .read_address  (read_address),
@@ -211,7 +228,7 @@ module eq_lane #(
         .NUM_MULT (NUM_MULT)
     ) u_detector (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (lane_rst_n),
         .scan_en           (scan_en),
         .arrive_valid      (arrive_valid),
         .arrive_first      (arrive_first),
@@ -263,7 +280,7 @@ module eq_lane #(
     // demapper and LLR output
     lane_demapper u_demapper (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (lane_rst_n),
         .scan_en        (scan_en),
         .group_load     (demap_load),
         .group_weight   (demap_weight),
@@ -283,7 +300,7 @@ module eq_lane #(
         .DEPTH (OUT_DEPTH)
     ) u_output (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (lane_rst_n),
         .scan_en   (scan_en),
         .write     (llr_write),
         .word      (llr_word),
@@ -305,7 +322,7 @@ module eq_lane #(
 
     lane_tracker u_tracker (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (lane_rst_n),
         .scan_en         (scan_en),
         .tail_phase      (tail_phase),
         .track_context   (track_context),
@@ -346,7 +363,7 @@ module eq_lane #(
 
     lane_inverter u_inverter (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (lane_rst_n),
         .scan_en         (scan_en),
         .tail_phase      (tail_phase),
         .handoff_valid   (handoff_valid),
@@ -396,8 +413,8 @@ module eq_lane #(
     assign contexts_settled = context_state[0] != 2'd2 && context_state[0] != 2'd3
                               && context_state[1] != 2'd2 && context_state[1] != 2'd3;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
             idle <= 1'b0;
         end else begin
             idle <= !arrive_valid && !detector_busy && !tracker_busy && !inverter_busy && output_count == 4'd0

@@ -242,16 +242,39 @@ module lane_tracker
     end
 
     // corrections, row 0 then row 1 through the same rounders
+    // The shifted step is registered and added to H a cycle later, which the loop allows because
+    // row r is next read by its Hd product at phase r of the following step.
     logic update_row;
     logic update_due;
+    logic add_row;
+    logic add_due;
+    logic correction_clk;
 
     assign update_row = phase == 3'(TRACK_UP1 + MULT_LATENCY);
     assign update_due = step_on && (phase == 3'(TRACK_UP0 + MULT_LATENCY) || update_row);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_row <= 1'b0;
+            add_due <= 1'b0;
+        end else begin
+            add_row <= update_row;
+            add_due <= update_due;
+        end
+    end
+
+    eq_clock_gate u_correction_gate (
+        .clk       (clk),
+        .enable    (update_due),
+        .scan_en   (scan_en),
+        .gated_clk (correction_clk)
+    );
 
     // H + rnd(k, 7 + MU_H) = floor((2 H + floor(k / 2^(6 + MU_H)) + 1) / 2), one adder after the shift
     for (genvar s = 0; s < 2; s++) begin : g_update
         logic signed [24:0] step_sum [0:1];
         logic signed [18:0] step     [0:1];
+        logic signed [18:0] held_step [0:1];
         logic signed [19:0] twice    [0:1];
         logic signed [17:0] sum      [0:1];
 
@@ -260,12 +283,17 @@ module lane_tracker
 
         logic signed [15:0] base [0:1];
 
-        assign base[0] = update_row ? base_re[1][s] : base_re[0][s];
-        assign base[1] = update_row ? base_im[1][s] : base_im[0][s];
+        assign base[0] = add_row ? base_re[1][s] : base_re[0][s];
+        assign base[1] = add_row ? base_im[1][s] : base_im[0][s];
 
         for (genvar c = 0; c < 2; c++) begin : g_part
-            assign step[c]  = 19'(step_sum[c] >>> (4'd6 + 4'(group_mu_h)));
-            assign twice[c] = (20'(base[c]) <<< 1) + 20'(step[c]) + 20'sd1;
+            assign step[c] = 19'(step_sum[c] >>> (4'd6 + 4'(group_mu_h)));
+
+            always_ff @(posedge correction_clk) begin
+                held_step[c] <= step[c];
+            end
+
+            assign twice[c] = (20'(base[c]) <<< 1) + 20'(held_step[c]) + 20'sd1;
             assign sum[c]   = 18'(twice[c] >>> 1);
         end
 
@@ -276,7 +304,7 @@ module lane_tracker
 
             eq_clock_gate u_h_gate (
                 .clk       (clk),
-                .enable    (update_due && update_row == 1'(r)),
+                .enable    (add_due && add_row == 1'(r)),
                 .scan_en   (scan_en),
                 .gated_clk (h_clk)
             );
@@ -376,14 +404,14 @@ module lane_tracker
         end
     end
 
-    // each row's correction lands before its next Hd product issues: Hd at 0, H back at 6 of 8
+    // each row's correction lands before its next Hd product issues: Hd at 0, H back at 7 of 8
     logic [3:0] row_age [0:1];
 
     for (genvar r = 0; r < 2; r++) begin : g_loop_check
         assert property (@(posedge clk) disable iff (!rst_n) step_on && phase == 3'(TRACK_HD0 + r) |-> row_age[r] == 4'd0)
             else $error("tracker row %0d issued before its last correction", r);
         assert property (@(posedge clk) disable iff (!rst_n)
-                         step_on && phase == 3'(TRACK_UP0 + r + MULT_LATENCY) |-> row_age[r] <= 4'd8)
+                         add_due && add_row == 1'(r) |-> row_age[r] <= 4'd8)
             else $error("tracker row %0d step took %0d cycles", r, row_age[r]);
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -391,7 +419,7 @@ module lane_tracker
                 row_age[r] <= '0;
             end else if (step_on && phase == 3'(TRACK_HD0 + r)) begin
                 row_age[r] <= 4'd1;
-            end else if (step_on && phase == 3'(TRACK_UP0 + r + MULT_LATENCY)) begin
+            end else if (add_due && add_row == 1'(r)) begin
                 row_age[r] <= 4'd0;
             end else if (row_age[r] != 4'd0) begin
                 row_age[r] <= row_age[r] + 4'd1;
