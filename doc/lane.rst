@@ -439,7 +439,7 @@ Tracker
 
 The tracker takes the full groups in admission order. A step for carrier k of the group starts at a block boundary of the tail frame when the carrier's decision is in its buffer place and its place is the oldest. At phase 7 of the block before, the samples and the decision, or the known point of a training symbol, are copied into the step registers and the buffer place is freed, which sends the credit. The first step of a group reads the channel from the group's context and frees the context at its end.
 
-Each row of H goes round its own loop: H d issues at phase r of the block, the error is registered two cycles later, the correction issues at phase 3 + r and the new row is in its registers at phase 6 + r. A row's step therefore closes in 6 of the 8 cycles, and the next step's H d uses it. A simulation assertion checks for each row that its next H d never issues before the row's correction has landed and that a correction lands at most 8 cycles after its H d. The error power of row 1 completes at phase 0 of the next block, and the finished group is handed to the inverter at phase 1. A new group can start in the block after the last step of the one before, so the tracker keeps up with one group every 32 cycles.
+Each row of H goes round its own loop: H d issues at phase r of the block, the error is registered two cycles later, the correction issues at phase 3 + r, its shifted step is registered at phase 5 + r and the new row is in its registers at phase 7 + r. A row's step therefore closes in 7 of the 8 cycles, and the next step's H d uses it. A simulation assertion checks for each row that its next H d never issues before the row's correction has landed and that a correction lands at most 8 cycles after its H d. The error power of row 1 completes at phase 0 of the next block, and the finished group is handed to the inverter at phase 1. A new group can start in the block after the last step of the one before, so the tracker keeps up with one group every 32 cycles.
 
 At one group every 32 cycles the place of carrier k is freed 30 + 6 k to 37 + 6 k cycles after the carrier reaches the lane, depending on how the group falls on the tail blocks, so the last place of a group is back before the group two later needs it and the top's 8 credits never run out.
 
@@ -471,7 +471,7 @@ Shift amounts that depend only on group constants are registered a cycle ahead o
 Clock gates and reset
 ---------------------
 
-Register banks that load at most once per carrier or once per group are clocked through eq_clock_gate: the input buffer places and their decisions, the two group contexts, V, Q and Wm of a group, the slot's carrier, the S sums and x, the demapper's weights, stages and holding registers, the output places and the output register, the tracker's step, H, error and power registers, and every register of the inverter's stages, with one gate per loading phase or per bank that loads at two phases. scan_en drives the test enable of each gate, so every bank shifts in scan. Control registers have an asynchronous reset from rst_n. Data registers that are written before they are read have none.
+Register banks that load at most once per carrier or once per group are clocked through eq_clock_gate: the input buffer places and their decisions, the two group contexts, V, Q and Wm of a group, the slot's carrier, the S sums and x, the demapper's weights, stages and holding registers, the output places and the output register, the tracker's step, H, error and power registers, and every register of the inverter's stages, with one gate per loading phase or per bank that loads at two phases. scan_en drives the test enable of each gate, so every bank shifts in scan. Control registers have an asynchronous reset from a reset stage of the lane, a register that rst_n clears and that is set in the first cycle after rst_n rises, so the lane leaves reset one cycle after the pin. Test mode passes rst_n straight through, as at the top. Data registers that are written before they are read have none.
 
 Verification
 ------------

@@ -109,18 +109,19 @@ module lane_demapper (
         assign mantissa[s] = held_mant[s];
     end
 
-    // The in-phase axes of a carrier start in its u_valid cycle and the quadrature axes one cycle later on
-    // the same datapath, so each stream has one fold chain and six LLR units. This needs carriers at least
-    // two cycles apart.
-    logic [3:1] stage;
+    // The products of a carrier are registered in its u_valid cycle. Its in-phase axes start in the cycle
+    // after and the quadrature axes one cycle later on the same datapath, so each stream has one fold
+    // chain and six LLR units. This needs carriers at least two cycles apart.
+    logic [4:1] stage;
     logic [2:0] held_index;
+    logic [2:0] next_index;
     logic [2:0] s2_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage <= '0;
         end else begin
-            stage <= {stage[2:1], u_valid};
+            stage <= {stage[3:1], u_valid};
         end
     end
 
@@ -138,21 +139,21 @@ module lane_demapper (
 
     eq_clock_gate u_s1_gate (
         .clk       (clk),
-        .enable    (u_valid || stage[1]),
+        .enable    (stage[1] || stage[2]),
         .scan_en   (scan_en),
         .gated_clk (s1_clk)
     );
 
     eq_clock_gate u_s2_gate (
         .clk       (clk),
-        .enable    (stage[1] || stage[2]),
+        .enable    (stage[2] || stage[3]),
         .scan_en   (scan_en),
         .gated_clk (s2_clk)
     );
 
     eq_clock_gate u_result_gate (
         .clk       (clk),
-        .enable    (stage[2]),
+        .enable    (stage[3]),
         .scan_en   (scan_en),
         .gated_clk (result_clk)
     );
@@ -161,8 +162,12 @@ module lane_demapper (
         held_index <= u_index;
     end
 
+    always_ff @(posedge s1_clk) begin
+        next_index <= held_index;
+    end
+
     always_ff @(posedge s2_clk) begin
-        s2_index <= held_index;
+        s2_index <= next_index;
     end
 
     logic [143:0] word;
@@ -175,13 +180,17 @@ module lane_demapper (
             assign limit[j] = threshold(held_mant[s], high[s], above[s], j);
         end
 
-        // quadrature axis, held for its turn
+        // both axes, the quadrature one held for its turn
+        logic [26:0] held_in;
+        logic [2:0]  held_in_bits;
         logic [26:0] held_u;
         logic [2:0]  held_bits;
 
         always_ff @(posedge hold_clk) begin
-            held_u    <= 27'(u_product[2 * s + 1]);
-            held_bits <= depth(u_order[4 * s +: 4], 1'b1);
+            held_in      <= 27'(u_product[2 * s]);
+            held_in_bits <= depth(u_order[4 * s +: 4], 1'b0);
+            held_u       <= 27'(u_product[2 * s + 1]);
+            held_bits    <= depth(u_order[4 * s +: 4], 1'b1);
         end
 
         // stage 0: LLRs 1 and 2, u_2 and u_3
@@ -192,8 +201,8 @@ module lane_demapper (
         logic [5:0]  llr1;
         logic [5:0]  llr2;
 
-        assign u1     = stage[1] ? held_u : 27'(u_product[2 * s]);
-        assign bits0  = stage[1] ? held_bits : depth(u_order[4 * s +: 4], 1'b0);
+        assign u1     = stage[2] ? held_u : held_in;
+        assign bits0  = stage[2] ? held_bits : held_in_bits;
         assign shift0 = window_shift(bits0, exponent[s]);
         assign u2     = fold(limit[2], ones(u1), u1[26]);
 
@@ -312,9 +321,9 @@ module lane_demapper (
         assign decision[16 * s +: 16] = {point, held_point};
     end
 
-    assign llr_write      = stage[3];
+    assign llr_write      = stage[4];
     assign llr_word       = word;
-    assign decision_write = stage[3];
+    assign decision_write = stage[4];
     assign decision_index = s2_index;
     assign decision_value = decision;
 

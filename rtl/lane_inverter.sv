@@ -94,12 +94,7 @@ module lane_inverter
         if (rest == 11'd0) begin
             return 8'h80;
         end
-        top = '0;
-        for (int i = 0; i < 11; i++) begin
-            if (rest[i]) begin
-                top = 4'(i);
-            end
-        end
+        top = 4'(lead32({21'd0, rest}));
         fraction = (top >= 4'd4) ? 4'(rest >> (top - 4'd4)) : 4'(rest << (4'd4 - top));
         case (fraction)
             4'd0: table_value = 3'd0;

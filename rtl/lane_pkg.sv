@@ -3,7 +3,7 @@ package lane_pkg;
     // pool partition
     localparam int TAIL_MULT = 6;
     localparam int MULT_LATENCY = 2;
-    localparam int DEMAP_STAGES = 4;
+    localparam int DEMAP_STAGES = 5;
 
     // head program, cycles counted from the admission cycle
     localparam int PREP_READY = 3;
@@ -187,26 +187,29 @@ package lane_pkg;
 
     // arithmetic
 
+    // leading one by halving, so that the search is five selections deep and not a priority chain
     function automatic logic [5:0] lead32(input logic [31:0] value);
-        logic [5:0] position;
-        position = '0;
-        for (int i = 0; i < 32; i++) begin
-            if (value[i]) begin
-                position = 6'(i);
-            end
-        end
-        return position;
+        logic [15:0] half;
+        logic [7:0]  quarter;
+        logic [3:0]  eighth;
+        logic [1:0]  pair;
+        logic [4:0]  position;
+        position[4] = value[31:16] != '0;
+        half        = position[4] ? value[31:16] : value[15:0];
+        position[3] = half[15:8] != '0;
+        quarter     = position[3] ? half[15:8] : half[7:0];
+        position[2] = quarter[7:4] != '0;
+        eighth      = position[2] ? quarter[7:4] : quarter[3:0];
+        position[1] = eighth[3:2] != '0;
+        pair        = position[1] ? eighth[3:2] : eighth[1:0];
+        position[0] = pair[1];
+        return {1'b0, position};
     endfunction
 
     function automatic logic [5:0] lead36(input logic [35:0] value);
-        logic [5:0] position;
-        position = '0;
-        for (int i = 0; i < 36; i++) begin
-            if (value[i]) begin
-                position = 6'(i);
-            end
-        end
-        return position;
+        logic [1:0] top;
+        top = (value[35:34] != '0) ? {1'b1, value[35]} : {1'b0, value[33]};
+        return (value[35:32] != '0) ? {4'b1000, top} : lead32(value[31:0]);
     endfunction
 
     // lead of |value| without the negation: ~value has the same leading one unless it is 2^k - 1
