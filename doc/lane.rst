@@ -376,7 +376,7 @@ The detector synthesizes to 9,732 kit cells, 1,403 of them flip-flops.
 Carrier path
 ------------
 
-A carrier at the lane port in cycle c is in the input register in cycle c + 1 and in the buffer from c + 2. If its group is admitted in cycle c + 1, the request registers of the four macros load at the end of that cycle and the group's words are in the eq_sram capture registers from c + 4. The P products read them there, and the context registers copy the channel and noise words in the same cycle. The words stay in the capture registers while the P products issue, because no other read can start before the group's prep is over. The demapper takes both axes of a stream through one datapath in consecutive cycles (see Demapper), and the LLR word of a slot's carrier is in the output register four cycles after its U products are out, six cycles after they issue. The decision bits and the level of each stream go into the carrier's buffer place in the same cycle.
+A carrier at the lane port in cycle c is in the input register in cycle c + 1 and in the buffer from c + 2. If its group is admitted in cycle c + 1, the request registers of the four macros load at the end of that cycle and the group's words are in the eq_sram capture registers from c + 4. The P products read them there, and the context registers copy the channel and noise words in the same cycle. The words stay in the capture registers while the P products issue, because no other read can start before the group's prep is over. The demapper takes both axes of a stream through one datapath in consecutive cycles (see Demapper), and the LLR word of a slot's carrier is in the output register five cycles after its U products are out, seven cycles after they issue. The decision bits and the level of each stream go into the carrier's buffer place in the same cycle.
 
 With one group every 32 cycles, the four carriers of a group reach the lane port in cycles c, c + 2, c + 4 and c + 6, and at NUM_MULT = 10 their LLR words reach it after the following numbers of cycles.
 
@@ -389,12 +389,12 @@ With one group every 32 cycles, the four carriers of a group reach the lane port
      - 2
      - 3
    * - cycles from car_valid to llr_valid, NUM_MULT = 10
-     - 29
-     - 31
-     - 33
-     - 35
+     - 30
+     - 32
+     - 34
+     - 36
 
-The top adds 6 cycles, so a carrier takes 41 of the 44 cycles allowed. A carrier waits longer only when the FEC holds the link back, when groups arrive faster than one every 32 cycles after a symbol cut short, or when its group waits for a pending map write of the same address.
+The top adds 6 cycles, so a carrier takes 42 of the 44 cycles allowed. A carrier waits longer only when the FEC holds the link back, when groups arrive faster than one every 32 cycles after a symbol cut short, or when its group waits for a pending map write of the same address.
 
 The output queue has OUT_DEPTH places, the output register included, and a slot takes a carrier only while the carriers in slots and the words in the queue are fewer than OUT_DEPTH. With llr_ready always high the queue never holds a slot back.
 
@@ -406,7 +406,7 @@ A group is closed when its fourth carrier is in a slot or when a carrier with ca
 Demapper
 --------
 
-The demapper has one datapath per stream. The in-phase axis of a carrier enters it in the cycle its U products are out, and the quadrature axis follows a cycle later from a holding register, so one chain of five folds and six lane_llr units serves both axes. Carriers must therefore reach the demapper at least two cycles apart, which a simulation assertion checks. The in-phase fields and level wait a cycle in a result register, and the word and the decisions are written as the quadrature axis leaves stage 2, three cycles after the U products are out.
+The demapper has one datapath per stream. Both axes of a carrier are registered in the cycle its U products are out, because the products come from the far end of the lane. The in-phase axis enters the datapath in the next cycle, and the quadrature axis follows a cycle later, so one chain of five folds and six lane_llr units serves both axes. Carriers must therefore reach the demapper at least two cycles apart, which a simulation assertion checks. The in-phase fields and level wait a cycle in a result register, and the word and the decisions are written as the quadrature axis leaves stage 2, four cycles after the U products are out.
 
 .. list-table::
    :header-rows: 1
@@ -416,16 +416,16 @@ The demapper has one datapath per stream. The in-phase axis of a carrier enters 
      - quadrature axis
      - work
    * - 0
-     - cycle 0
      - cycle 1
+     - cycle 2
      - LLRs 1 and 2, u_2 and u_3
    * - 1
-     - cycle 1
-     - cycle 2
-     - LLRs 3 and 4, u_4 and u_5
-   * - 2
      - cycle 2
      - cycle 3
+     - LLRs 3 and 4, u_4 and u_5
+   * - 2
+     - cycle 3
+     - cycle 4
      - LLRs 5 and 6, u_6, fields beyond the axis' bits cleared, level
 
 The thresholds are not stored. Because rnd(-1024, k) is -2^(10 - k) for k up to 10 and 0 above, t_j follows from mw_s, H_s = mw_s - max(2^(10 - E_s), 1) and the flags E_s >= k for k = 11 to 23, which are loaded with the group. The top 11 bits of t_j are mw_s when E_s >= 25 - j and H_s otherwise, and its low 14 - j bits are ones from bit 24 - E_s - j up when 10 < E_s < 25 - j and zeros otherwise. The flags keep the compares of E_s out of the fold path. Every t_j lies in [0, 2^(25 - j)) and every u_j in [-2^26, 2^23), so a fold is 27 bits wide and adds at most 23 bits of threshold.
