@@ -659,8 +659,10 @@ module lane_detector
     end
 
     logic signed [27:0] q_value    [0:1];
-    logic [5:0]         chain_top  [0:1];
+    logic [5:0]         q_lead     [0:1];
     logic               chain_live [0:1];
+    logic signed [6:0]  noise_spread;
+    logic               q_first;
     logic [5:0]         top;
     logic               zero;
     logic [5:0]         top_next;
@@ -676,12 +678,15 @@ module lane_detector
         end
 
         assign chain_live[r] = q_product[r][0] != 28'sd0 || q_product[r][1] != 28'sd0;
-        assign chain_top[r]  = larger(lead_magnitude(36'(q_product[r][0])), lead_magnitude(36'(q_product[r][1])))
-                               + 6'(noise_exp[r]);
+        assign q_lead[r]     = larger(lead_magnitude(36'(q_product[r][0])), lead_magnitude(36'(q_product[r][1])));
     end
 
-    assign top_next = (!chain_live[1] || (chain_live[0] && chain_top[0] > chain_top[1])) ? chain_top[0]
-                      : chain_top[1];
+    // top = max over live chains of lead + noise exponent, compared as lead 0 against lead 1 plus the
+    // exponent spread, so that the exponents are added in parallel with the search and not after it
+    assign noise_spread = 7'(noise_exp[1]) - 7'(noise_exp[0]);
+    assign q_first      = !chain_live[1] || (chain_live[0]
+                          && 8'(signed'({1'b0, q_lead[0]})) > 8'(signed'({1'b0, q_lead[1]})) + 8'(noise_spread));
+    assign top_next     = q_first ? q_lead[0] + 6'(noise_exp[0]) : q_lead[1] + 6'(noise_exp[1]);
 
     eq_clock_gate u_q_gate (
         .clk       (clk),
@@ -695,9 +700,8 @@ module lane_detector
         q_value[1] <= q_product[1][1];
         zero       <= !chain_live[0] && !chain_live[1];
         top        <= top_next;
-        for (int r = 0; r < 2; r++) begin
-            amount[r] <= 7'(top_next) - 7'sd13 - 7'(noise_exp[r]);
-        end
+        amount[0]  <= q_first ? 7'(q_lead[0]) - 7'sd13 : 7'(q_lead[1]) + noise_spread - 7'sd13;
+        amount[1]  <= q_first ? 7'(q_lead[0]) - noise_spread - 7'sd13 : 7'(q_lead[1]) - 7'sd13;
     end
 
     for (genvar s = 0; s < 2; s++) begin : g_w_stream

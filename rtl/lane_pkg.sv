@@ -212,13 +212,14 @@ package lane_pkg;
         return (value[35:32] != '0) ? {4'b1000, top} : lead32(value[31:0]);
     endfunction
 
-    // lead of |value| without the negation: ~value has the same leading one unless it is 2^k - 1
+    // lead of |value| without the negation: ~value has the same leading one unless it is 2^k - 1,
+    // whose magnitude 2^k has the lead of 2^(k+1) - 1, so both searches run side by side
     function automatic logic [5:0] lead_magnitude(input logic signed [35:0] value);
         logic [35:0] ones;
         logic        carry;
         ones  = value[35] ? ~value : value;
         carry = value[35] && ones != '0 && ((ones >> 1) & ~ones) == '0;
-        return lead36(ones) + 6'(carry);
+        return carry ? lead36({ones[34:0], 1'b1}) : lead36(ones);
     endfunction
 
     function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
