@@ -65,12 +65,14 @@ module eq_lane #(
     assign lane_rst_n = test_mode ? rst_n : reset_stage;
 
     // schedule
-    logic [4:0] tail_phase;
+    logic [4:0]  tail_phase;
+    logic [31:0] tail_at;
 
     lane_schedule u_schedule (
         .clk        (clk),
         .rst_n      (lane_rst_n),
-        .tail_phase (tail_phase)
+        .tail_phase (tail_phase),
+        .tail_at    (tail_at)
     );
 
     // input buffer
@@ -366,6 +368,7 @@ module eq_lane #(
         .rst_n           (lane_rst_n),
         .scan_en         (scan_en),
         .tail_phase      (tail_phase),
+        .tail_at         (tail_at),
         .handoff_valid   (handoff_valid),
         .handoff_channel (handoff_channel),
         .handoff_power   (handoff_power),

@@ -5,6 +5,7 @@ module lane_inverter
     input  logic                         rst_n,
     input  logic                         scan_en,
     input  logic [4:0]                   tail_phase,
+    input  logic [31:0]                  tail_at,
 
     // finished group from the tracker
     input  logic                         handoff_valid,
@@ -123,7 +124,7 @@ module lane_inverter
     logic at [0:31];
 
     for (genvar p = 0; p < 32; p++) begin : g_at
-        assign at[p] = tail_phase == 5'(p);
+        assign at[p] = tail_at[p];
     end
 
     // one table read per phase: START_NOISE at 1, det M at 2, the two weights at INV_W1 - 2 and INV_W1 - 1

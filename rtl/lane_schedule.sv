@@ -1,7 +1,8 @@
 module lane_schedule (
-    input  logic       clk,
-    input  logic       rst_n,
-    output logic [4:0] tail_phase
+    input  logic        clk,
+    input  logic        rst_n,
+    output logic [4:0]  tail_phase,
+    output logic [31:0] tail_at
 );
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -11,5 +12,17 @@ module lane_schedule (
             tail_phase <= tail_phase + 5'd1;
         end
     end
+
+    // the phase once more as a one-hot word, so that phase decodes are a register and not a compare
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_at <= 32'd1;
+        end else begin
+            tail_at <= {tail_at[30:0], tail_at[31]};
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) tail_at == 32'd1 << tail_phase)
+        else $error("one-hot phase %h apart from phase %0d", tail_at, tail_phase);
 
 endmodule
