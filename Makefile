@@ -122,3 +122,4 @@ clean:
 FORCE:
 
 include ci.mk
+include route.mk

@@ -1,0 +1,55 @@
+# repair after the tree
+set cts_repair_tns 0
+set cts_hold_margin 0.05
+
+# memories clocked ahead of their registers, in ns
+set memory_clock_pin A_CLK
+set memory_clock_advance 0.8
+set memory_clock_window {0.7 1.0}
+
+# The memories leave the tree, which would otherwise balance them with their registers,
+# and each gets its early clock once the tree is built.
+set block [ord::get_db_block]
+set early_memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram} {
+        lappend early_memories $inst
+    }
+}
+if {[llength $early_memories] != 4} {
+    flow_error "expected 4 memories of $sram, found [llength $early_memories]"
+}
+foreach memory $early_memories {
+    [$memory findITerm $memory_clock_pin] disconnect
+}
+
+# tree, with leaf clusters of 8 for the fanout limit of the kit
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 100 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+# early memory clocks
+foreach memory $early_memories {
+    clock_memory_early $memory $memory_clock_pin sg13g2_buf_4 $memory_clock_advance
+}
+
+# trunk: the net from the clk pin and the nets that the first buffer level drives
+set port_net [[$block findBTerm clk] getNet]
+set trunk_nets [list $port_net]
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+        flow_error "the clk pin drives [$inst getName] directly"
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+            lappend trunk_nets [$output getNet]
+        }
+    }
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk_2w2s -net [$net getName]
+}

@@ -1,0 +1,341 @@
+source flow/lib/common.tcl
+
+# The input pin that carries the clock through a tree buffer or a clock gate.
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "NULL" && [sta::is_clock $pin]} {
+                return $iterm
+            }
+        }
+    }
+    return ""
+}
+
+# Nets from the one at iterm up to the clock port, nearest first.
+proc clock_ancestry {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [driver_iterm $net]
+        if {$driver eq ""} {
+            break
+        }
+        set input [clock_input [$driver getInst]]
+        if {$input eq ""} {
+            flow_error "the clock stops at [[$driver getInst] getName], above [[$iterm getInst] getName]"
+        }
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+proc is_buffer {inst} {
+    set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+    return [expr {[llength $cell] > 0 && [get_property [lindex $cell 0] is_buffer]}]
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Mean of the early and late clock arrival over pins, in ns at one corner. It is the
+# measure that sign-off uses for the registers at the ports.
+proc mean_arrival {pins corner} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $found clk $corner]} {
+            flow_error "no clk arrival at [get_full_name $pin] at the $corner corner"
+        }
+        set sum [expr {$sum + [dict get $found clk $corner]}]
+        incr count
+    }
+    if {$count == 0} {
+        flow_error "no pins to measure the clock arrival on"
+    }
+    return [expr {$sum / $count * 1e9}]
+}
+
+# Clock pins of the registers that drive a memory's inputs or take its read data.
+proc memory_registers {memory} {
+    set name [$memory getName]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set clocks [get_fanin -to $inputs -startpoints_only -flat]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set captures [get_fanout -from $outputs -endpoints_only -flat]
+    foreach cell [get_cells -of_objects $captures] {
+        lappend clocks {*}[get_pins -of_objects $cell]
+    }
+    set registers {}
+    foreach pin [lsort -unique $clocks] {
+        if {[get_property $pin is_register_clock]} {
+            lappend registers $pin
+        }
+    }
+    if {[llength $registers] == 0} {
+        flow_error "no registers found at the pins of $name"
+    }
+    return $registers
+}
+
+# A memory's clock pin hangs on its own buffer from the ungated tree net whose arrival
+# puts it the given advance ahead of its registers, found by moving the tap up or down
+# the ancestry of the nearest register.
+proc clock_memory_early {memory clock_pin buffer_cell advance} {
+    set name [$memory getName]
+    set iterm [$memory findITerm $clock_pin]
+    set registers [memory_registers $memory]
+    set register_time [mean_arrival $registers slow]
+    set target [expr {$register_time - $advance}]
+
+    set pin_x [[$iterm getBBox] xCenter]
+    set pin_y [[$iterm getBBox] yCenter]
+    set nearest ""
+    set nearest_distance 0
+    foreach pin $registers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+
+    # tree nets above every clock gate, root first, the port net left out
+    set candidates {}
+    foreach net [lreverse [lrange [clock_ancestry [clock_input $nearest]] 0 end-1]] {
+        set driver [driver_iterm $net]
+        if {![is_buffer [$driver getInst]]} {
+            break
+        }
+        if {[load_count $net] < 8} {
+            lappend candidates $net
+        }
+    }
+    if {[llength $candidates] == 0} {
+        flow_error "no tree net above the clock gates can take the clock of $name"
+    }
+
+    set index 0
+    for {set i 0} {$i < [llength $candidates]} {incr i} {
+        set driver [driver_iterm [lindex $candidates $i]]
+        set output [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {[mean_arrival [list $output] slow] <= $target} {
+            set index $i
+        }
+    }
+
+    # The buffer is made in the database, because insert_buffer after a parasitics
+    # estimate on an edited net stops with EST-0104.
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${name}_clock]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isOutputSignal]} {
+            $buffer_iterm connect $net
+        } elseif {[$buffer_iterm isInputSignal]} {
+            set buffer_input $buffer_iterm
+        }
+    }
+    $iterm connect $net
+    $buffer_input connect [lindex $candidates $index]
+
+    # step towards the advance asked for, then keep the tap that came nearest
+    set tried [dict create]
+    while {1} {
+        estimate_parasitics -placement
+        set memory_time [mean_arrival [list [sta::find_pin $name/$clock_pin]] slow]
+        set measured [expr {$register_time - $memory_time}]
+        dict set tried $index $measured
+        puts [format "%s: tap %s, clock %.3f ns ahead of %d registers" $name \
+            [[lindex $candidates $index] getName] $measured [llength $registers]]
+        if {$measured < $advance && $index > 0 && ![dict exists $tried [expr {$index - 1}]]} {
+            incr index -1
+        } elseif {$measured > $advance && $index < [llength $candidates] - 1 && ![dict exists $tried [expr {$index + 1}]]} {
+            incr index
+        } else {
+            break
+        }
+        $buffer_input disconnect
+        $buffer_input connect [lindex $candidates $index]
+    }
+    set best $index
+    dict for {tap measured} $tried {
+        if {abs($measured - $advance) < abs([dict get $tried $best] - $advance)} {
+            set best $tap
+        }
+    }
+    if {$best != $index} {
+        $buffer_input disconnect
+        $buffer_input connect [lindex $candidates $best]
+        estimate_parasitics -placement
+    }
+}
+
+proc clock_nets {} {
+    sta::worst_slack_cmd max
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {$pin ne "NULL" && [sta::is_clock $pin]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The tree builder leaves a few nets with 16 loads. Their loads are shared out, in order
+# of position, among new buffers of at most 8 loads each, so every load sees one more stage.
+proc split_clock_loads {buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    foreach net [clock_nets] {
+        if {[load_count $net] <= 8} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter] $iterm]
+            }
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        puts "splitting [$net getName]: [llength $loads] loads in $groups groups"
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+            set name [$net getName]_split_$group
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            foreach buffer_iterm [$buffer getITerms] {
+                if {[$buffer_iterm isOutputSignal]} {
+                    $buffer_iterm connect $output
+                } elseif {[$buffer_iterm isInputSignal]} {
+                    $buffer_iterm connect $net
+                }
+            }
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+    }
+}
+
+# Every net in the clock network keeps to the fanout limit of 8.
+proc check_clock_fanout {} {
+    set over 0
+    foreach net [clock_nets] {
+        if {[load_count $net] > 8} {
+            puts "clock net [$net getName] has [load_count $net] loads"
+            incr over
+        }
+    }
+    if {$over > 0} {
+        flow_error "$over clock nets drive more than 8 loads"
+    }
+}
+
+file mkdir $build/reports
+load_stage $build/3_place.odb {slow fast}
+source build/longlife/trunk_ndr.tcl
+estimate_parasitics -placement
+
+# tree, early memory clocks and trunk rule
+source flow/$level/clock.tcl
+split_clock_loads sg13g2_buf_8
+
+# timing against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $cts_repair_tns
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_macros
+check_clock_fanout
+
+# reports
+estimate_parasitics -placement
+check_constrained
+report_cts -out_file $build/reports/cts_tree.txt
+report_clock_skew -setup -digits 3 > $build/reports/cts_skew.txt
+report_clock_skew -hold -digits 3 >> $build/reports/cts_skew.txt
+report_clock_latency -digits 3 > $build/reports/cts_latency.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/cts_setup.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.txt
+
+set report [open $build/reports/cts_memory_clock.txt w]
+puts $report [format "%-32s %-6s %9s %9s %9s" memory corner registers memory advance]
+foreach memory $early_memories {
+    set name [$memory getName]
+    set registers [memory_registers $memory]
+    foreach corner {slow fast} {
+        set register_time [mean_arrival $registers $corner]
+        set memory_time [mean_arrival [list [sta::find_pin $name/$memory_clock_pin]] $corner]
+        set measured [expr {$register_time - $memory_time}]
+        puts $report [format "%-32s %-6s %9.3f %9.3f %9.3f" $name $corner $register_time $memory_time $measured]
+        if {$corner eq "slow" && ($measured < [lindex $memory_clock_window 0] || $measured > [lindex $memory_clock_window 1])} {
+            close $report
+            flow_error [format "%s is clocked %.3f ns ahead of its registers, outside %s" $name $measured $memory_clock_window]
+        }
+    }
+}
+close $report
+
+set report [open $build/reports/cts_trunk.txt w]
+puts $report [format "%-40s %-12s %s" net rule loads]
+foreach net $trunk_nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "trunk_2w2s"} {
+        close $report
+        flow_error "trunk net [$net getName] lacks the rule trunk_2w2s"
+    }
+    puts $report [format "%-40s %-12s %d" [$net getName] [$rule getName] [load_count $net]]
+}
+close $report
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+lassign [count_cells] cells area
+puts [format "cells after the tree: %d, area %.0f um2" $cells $area]
+
+save_stage 4_cts

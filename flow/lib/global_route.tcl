@@ -1,0 +1,148 @@
+source flow/lib/common.tcl
+
+# Guides of a trunk net below Metal4 are allowed only where they reach one of its pins.
+proc check_trunk_guides {net report} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    set lengths [dict create]
+    set stray 0
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set box [$guide getBox]
+        dict incr lengths $layer [expr {max([$box dx], [$box dy])}]
+        if {$layer in {Metal4 Metal5}} {
+            continue
+        }
+        set reaches 0
+        foreach pin $pins {
+            if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+                set reaches 1
+                break
+            }
+        }
+        if {!$reaches} {
+            incr stray
+        }
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set summary {}
+    dict for {layer length} $lengths {
+        lappend summary [format "%s %.0f" $layer [expr {double($length) / $micron}]]
+    }
+    puts $report [format "%-40s %-12s %s" [$net getName] [[$net getNonDefaultRule] getName] [join $summary ", "]]
+    return $stray
+}
+
+file mkdir $build/reports
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb {slow fast}
+set block [ord::get_db_block]
+
+# tracks on the cells' grid, set in the floorplan
+set micron [$block getDbUnitsPerMicron]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$grid eq "NULL"} {
+        flow_error "no tracks on $layer"
+    }
+    set x [$grid getGridX]
+    set y [$grid getGridY]
+    set x_pitch [expr {double([lindex $x 1] - [lindex $x 0]) / $micron}]
+    set y_pitch [expr {double([lindex $y 1] - [lindex $y 0]) / $micron}]
+    if {abs($x_pitch - 0.48) > 1e-6 || abs($y_pitch - 0.42) > 1e-6} {
+        flow_error "tracks on $layer at $x_pitch x $y_pitch um, not 0.48 x 0.42"
+    }
+}
+
+# Trunk nets stay on Metal4 and Metal5. The router applies the clock range to every clock
+# net that drives no register, so the upper levels of the tree go there too.
+set_routing_layers -signal Metal1-$signal_top_layer -clock Metal4-Metal5
+
+# Metal1 keeps the rails and pins and only short hops, and the spare room on Metal2 and
+# Metal3 shortens detailed routing.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# trunk nets carry their rule from the tree
+set trunk_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "trunk_2w2s"} {
+        lappend trunk_nets $net
+    }
+}
+if {[llength $trunk_nets] == 0} {
+    flow_error "no net carries the trunk rule trunk_2w2s"
+}
+
+# route
+set congestion_report $build/reports/grt_congestion.rpt
+set route_command [list global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose]
+set failed [catch {tee -variable route_log $route_command} message]
+if {[info exists route_log]} {
+    set report [open $build/reports/grt_overflow.txt w]
+    puts $report [join [regexp -all -inline -line {^(Layer|Metal|TopMetal|Total|-).*$} $route_log] "\n"]
+    close $report
+}
+if {$failed} {
+    flow_error "global routing failed: $message"
+}
+
+set report [open $build/reports/grt_trunk.txt w]
+puts $report [format "%-40s %-12s %s" net rule "guide length by layer, um"]
+set stray 0
+foreach net $trunk_nets {
+    incr stray [check_trunk_guides $net $report]
+}
+close $report
+if {$stray > 0} {
+    flow_error "$stray guides of trunk nets run below Metal4 away from their pins"
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+global_connect
+check_supplies
+
+# repair where the routes break timing
+estimate_parasitics -global_routing
+if {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0} {
+    global_route -start_incremental
+    if {[sta::worst_slack_cmd max] < 0} {
+        repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 0
+    }
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+        flow_error "incremental global routing failed: $message"
+    }
+    check_placement
+    global_connect
+    check_supplies
+    estimate_parasitics -global_routing
+}
+
+# reports
+check_constrained
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/grt_setup.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_electrical.txt
+report_clock_skew -setup -digits 3 > $build/reports/grt_skew.txt
+report_clock_skew -hold -digits 3 >> $build/reports/grt_skew.txt
+tee -quiet -file $build/reports/grt_wire_length.txt {report_wire_length -global_route -summary}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+save_stage 5_1_grt

@@ -1,0 +1,129 @@
+# repair after the tree
+set cts_repair_tns 0
+set cts_hold_margin 0.05
+
+# memories clocked ahead of their registers, in ns
+set memory_clock_pin A_CLK
+set memory_clock_advance 0.8
+set memory_clock_window {0.7 1.0}
+
+set block [ord::get_db_block]
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_buffer {name cell x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $input
+        }
+    }
+    return $output
+}
+
+# memories and lanes leave the clk net
+set early_memories {}
+set lanes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram} {
+        lappend early_memories $inst
+    } elseif {$master eq "eq_lane"} {
+        lappend lanes [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+if {[llength $early_memories] != 3 || [llength $lanes] != 4} {
+    flow_error "expected 3 memories and 4 lanes, found [llength $early_memories] and [llength $lanes]"
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+foreach memory $early_memories {
+    [$memory findITerm $memory_clock_pin] disconnect
+}
+foreach lane $lanes {
+    [$lane findITerm clk] disconnect
+}
+
+# Root buffer under the clk pin. The trunk runs from it to one branch buffer midway between
+# lanes 0 and 1 and one midway between lanes 2 and 3, at the foot of the band, so every
+# lane pin sees the same length of trunk.
+set clk_port [$block findBTerm clk]
+set port_net [$clk_port getNet]
+set pin_box [$clk_port getBBox]
+set band_loads {}
+foreach iterm [$port_net getITerms] {
+    lappend band_loads $iterm
+}
+set trunk [clock_buffer clock_root sg13g2_buf_16 [$pin_box xCenter] [expr {[$pin_box yMin] - [um 20]}] $port_net]
+
+set lane_top [[[lindex $lanes 0] getBBox] yMax]
+foreach {west east} $lanes {
+    set west_pin [[$west findITerm clk] getBBox]
+    set east_pin [[$east findITerm clk] getBBox]
+    set x [expr {([$west_pin xCenter] + [$east_pin xCenter]) / 2}]
+    set branch [clock_buffer clock_branch_[lsearch $lanes $west] sg13g2_buf_16 $x [expr {$lane_top + [um 8]}] $trunk]
+    [$west findITerm clk] connect $branch
+    [$east findITerm clk] connect $branch
+}
+
+# the band's own tree hangs on the trunk beside the branches
+set band [clock_buffer clock_band sg13g2_buf_16 [$pin_box xCenter] [expr {[$pin_box yMin] - [um 40]}] $trunk]
+foreach iterm $band_loads {
+    $iterm disconnect
+    $iterm connect $band
+}
+
+# The tree builder gets the band's net, hclk and every gated net by name, because given
+# any list it builds only the nets listed, and left to itself it would buffer the trunk.
+sta::worst_slack_cmd max
+set tree_nets [list [$band getName] [[[$block findBTerm hclk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[is_buffer $inst] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+            lappend tree_nets [[$iterm getNet] getName]
+        }
+    }
+}
+puts "tree nets: [llength $tree_nets]"
+
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 100 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+# early memory clocks
+foreach memory $early_memories {
+    clock_memory_early $memory $memory_clock_pin sg13g2_buf_4 $memory_clock_advance
+}
+
+# trunk: every net from the clk pin down to the lanes' clock pins
+set trunk_nets {}
+foreach lane $lanes {
+    lappend trunk_nets {*}[clock_ancestry [$lane findITerm clk]]
+}
+set trunk_nets [lsort -unique $trunk_nets]
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk_2w2s -net [$net getName]
+}
+
+set report [open $build/reports/cts_lane_clock.txt w]
+foreach lane $lanes {
+    set pin [sta::find_pin [$lane getName]/clk]
+    puts $report [format "%-10s slow %.3f ns, fast %.3f ns" [$lane getName] [mean_arrival [list $pin] slow] [mean_arrival [list $pin] fast]]
+}
+close $report

@@ -1,0 +1,34 @@
+TRUNK_NDR := build/longlife/trunk_ndr.tcl
+
+.PHONY: cts global-route route
+
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+
+# the trunk rule is written together with the long-life file
+$(TRUNK_NDR): $(LONGLIFE) ;
+
+# clock tree
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
+	$(call run_stage,$(OPENROAD) flow/lib/cts.tcl,4_cts)
+
+$(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/cts.tcl \
+		flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl $(FLOW_SDC) $(LONGLIFE) $(TRUNK_NDR) $(VIEWS_FOR_LEVEL) FORCE
+	$(hash_inputs)
+
+# global route
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route.sha
+	$(call run_stage,$(OPENROAD) flow/lib/global_route.tcl,5_1_grt)
+
+$(BUILD)/stamps/global_route.sha: $(BUILD)/4_cts.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/global_route.tcl \
+		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
+	$(hash_inputs)
+
+# detailed route
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
+	$(call run_stage,$(OPENROAD) flow/lib/route.tcl,5_route)
+
+$(BUILD)/stamps/route.sha: $(BUILD)/5_1_grt.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/route.tcl \
+		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
+	$(hash_inputs)
