@@ -623,7 +623,18 @@ module lane_inverter
 
     // alignments: det M from d2, the four diagonal terms and 1, then M_00, M_11 and the M_01 pair
 
-    // largest top among the live terms, with the unit term at 0 when it takes part
+    // largest top among the live terms, with the unit term at 0 when it takes part, as a tree of pairs
+    function automatic logic [9:0] larger_live(input logic [9:0] first, input logic [9:0] second);
+        logic signed [8:0] first_top;
+        logic signed [8:0] second_top;
+        first_top  = first[8:0];
+        second_top = second[8:0];
+        if (!second[9] || (first[9] && first_top >= second_top)) begin
+            return first;
+        end
+        return second;
+    endfunction
+
     function automatic logic signed [8:0] scale_of(
         input logic [4:0]        live,
         input logic signed [8:0] top0,
@@ -633,23 +644,11 @@ module lane_inverter
         input logic signed [8:0] top4,
         input logic              unit
     );
-        logic signed [8:0] tops [0:4];
-        logic signed [8:0] best;
-        logic              any;
-        tops[0] = top0;
-        tops[1] = top1;
-        tops[2] = top2;
-        tops[3] = top3;
-        tops[4] = top4;
-        best = '0;
-        any = unit;
-        for (int i = 0; i < 5; i++) begin
-            if (live[i] && (!any || tops[i] > best)) begin
-                best = tops[i];
-                any = 1'b1;
-            end
-        end
-        return any ? best - 9'sd30 : 9'sd0;
+        logic [9:0] best;
+        best = larger_live(larger_live(larger_live({live[0], top0}, {live[1], top1}),
+                                       larger_live({live[2], top2}, {live[3], top3})),
+                           larger_live({live[4], top4}, {unit, 9'sd0}));
+        return best[9] ? signed'(best[8:0]) - 9'sd30 : 9'sd0;
     endfunction
 
     // bit of the unit term rnd(1, k): bit -k for k <= 0, bit 0 for k = 1, and none above
@@ -1110,6 +1109,8 @@ module lane_inverter
     logic [5:0]         diag_top_bit;
     logic signed [15:0] diag_mantissa;
     logic signed [8:0]  diag_exponent;
+    logic signed [32:0] diag_shifted;
+    logic               diag_carry;
     logic [4:0]         diag_exp_next;
     logic [14:0]        diag_mant_next;
 
@@ -1120,21 +1121,16 @@ module lane_inverter
     assign diag_product = at[DIAG] ? product[0] : diag_copy;
     assign diag_top_bit = lead32(diag_product);
 
-    lane_round #(
-        .IN       (32),
-        .SHIFT    (5),
-        .OUT      (16),
-        .SATURATE (1'b0)
-    ) u_diag_round (
-        .value  (diag_product),
-        .shift  (5'(diag_top_bit - 6'd13)),
-        .result (diag_mantissa)
-    );
+    // The rounding is written out here, so that its carry into bit 14, which renormalizes the
+    // mantissa, is read from the shifted value beside the adder and not from its sum.
+    assign diag_shifted  = (33'(diag_product) <<< 1) >>> 5'(diag_top_bit - 6'd13);
+    assign diag_mantissa = 16'((diag_shifted >>> 1) + 33'(diag_shifted[0]));
+    assign diag_carry    = diag_shifted[0] ? diag_shifted[16:1] == 16'h3fff : diag_shifted[16:1] == 16'h4000;
 
     assign diag_exponent = -(9'(diag_top_bit) + (at[DIAG] ? b_scale11 : b_scale00) + a_scale + 9'sd1);
 
     always_comb begin
-        if (diag_mantissa == 16'sd16384) begin
+        if (diag_carry) begin
             if (diag_exponent - 9'sd1 < 9'sd0) begin
                 diag_exp_next  = 5'd0;
                 diag_mant_next = 15'd16383;

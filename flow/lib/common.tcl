@@ -82,6 +82,36 @@ proc release_fences {} {
     }
 }
 
+# Global placement stopped on divergence (GPL-0307) with the lane's small channel fences, which
+# reach a low overflow long before the rest of the die. The fences are therefore lifted before
+# global placement, and every fenced cell is moved into its fence afterwards, keeping as much of
+# its position as the fence allows. Legalization then spreads them along their channel.
+proc lift_fences {} {
+    set fenced {}
+    foreach region [[ord::get_db_block] getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lappend fenced [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    release_fences
+    return $fenced
+}
+
+proc place_into_fences {fenced} {
+    foreach entry $fenced {
+        lassign $entry inst x_min y_min x_max y_max
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set x [expr {min(max($x, $x_min), $x_max - [$master getWidth])}]
+        set y [expr {min(max($y, $y_min), $y_max - [$master getHeight])}]
+        $inst setLocation $x $y
+    }
+    puts "cells moved into their fences: [llength $fenced]"
+}
+
 proc count_cells {} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
