@@ -23,13 +23,13 @@ The lane's core is the memory stack and the region east of it, topped by the log
    * - memory stack, height (4 x 191.34 + 2 x 80)
      - 925.36
    * - region east of the stack
-     - 815.5
+     - 675.0
    * - logic band, height
-     - 1,914.6
+     - 1,624.0
    * - core
-     - 1,600.32 x 2,842.56 (4,549,021 um2)
+     - 1,459.68 x 2,551.50 (3,724,374 um2)
    * - die
-     - 1,609.92 x 2,850.12
+     - 1,469.28 x 2,559.06
 
 The core area follows from the specification's lane utilization of 52% on the routed lane, counting standard cells and macros over the core:
 
@@ -37,7 +37,7 @@ The core area follows from the specification's lane utilization of 52% on the ro
 
 where A_cells is the placed cell area, g the growth from placement to the routed lane (clock tree, hold repair and antenna diodes, taken as 10% until a routed lane measures it) and A_macros = 4 x 784.48 x 191.34 = 600,410 um2. The shape then follows from the die. The lanes stand side by side with three 40 um channels and the band of 420 um above them, so a die of 2:1 needs 4 W + 120 = 2 (H + 420) in core terms, which with W x H = core area gives a quadratic in H.
 
-The first full-size placement of the lane measured 1,714,476 um2 of cells. With g = 3% at that time this gave a core of 4.55 mm2 and the outline above (W = 1,600, H = 2,843). The current RTL places in 1,378,242 um2, which gives 43.5% at placement and needs only 4.07 mm2 with g = 10%, so the outline is about 12% larger than the rule asks. It is derived again from the placed area when the RTL is frozen. The first estimate of 330,000 um2 of cells, and the lane of 1,040 x 1,720 um built on it, no longer hold, because the lane synthesizes to 59,697 cells without tie cells against 17,000 planned. The run records give the figures of each run.
+The lane RTL after the timing rework places in 1,211,961 um2 of cells (run eq_lane 13). With g = 10% this gives a core of 3.72 mm2, and the 2:1 rule then gives H = 2,553 and W = 1,456, which the flow rounds to the settings of a 675 um east region and a 1,624 um logic band. The outline before it, 1,600 x 2,843 um, was derived from the first full-size placement (1,714,476 um2) and left the rework's lane at 39.8% utilization. The outline is derived again from the placed area when the RTL is frozen. The first estimate of 330,000 um2 of cells, and the lane of 1,040 x 1,720 um built on it, no longer hold, because the lane synthesizes to 65,773 cells without tie cells against 17,000 planned. The run records give the figures of each run.
 
 Memory stack
 ~~~~~~~~~~~~
@@ -71,7 +71,7 @@ The memories are found by master name and by the name of their map wrapper (flow
 Channels
 ~~~~~~~~
 
-Two channels of 80 um run under the stack: the middle one between the noise map and the low half of the channel map, and the south one along the south edge under the high half. Each holds the registers at the pins of the memories that face it, which the flow finds by connectivity (the flops that take the read data and the flops one gate behind the address, data, mask and enable pins). During global placement these registers are fenced into their channel, 2 um clear of the macros, and the fences are released before legalization, because the legalizer keeps every cell without a group out of a fence and the ties, repair buffers and clock buffers added later have none. The wires from the channel registers reach the logic through the region east of the stack, which holds logic as well. Rows are cut 2 um around every memory.
+Two channels of 80 um run under the stack: the middle one between the noise map and the low half of the channel map, and the south one along the south edge under the high half. Each holds the registers at the pins of the memories that face it, which the flow finds by connectivity (the flops that take the read data and the flops one gate behind the address, data, mask and enable pins). The floorplan fences these registers into their channel, 2 um clear of the macros. Global placement runs with the fences lifted, because the small fence regions made it diverge, and each fenced register is then moved into its channel at the nearest point to where global placement put it. No fence is kept for legalization, because the legalizer keeps every cell without a group out of a fence and the ties, repair buffers and clock buffers added later have none. The wires from the channel registers reach the logic through the region east of the stack, which holds logic as well. Rows are cut 2 um around every memory.
 
 Pins
 ~~~~
@@ -133,15 +133,15 @@ The core is four lane widths and three channels of 40 um wide, and one lane heig
    * - item
      - value
    * - lane (die of the lane's abstract)
-     - 1,609.92 x 2,850.12
+     - 1,469.28 x 2,559.06
    * - channel between lanes
      - 40
    * - band
      - 420
    * - core
-     - 6,560.16 x 3,273.48
+     - 5,997.12 x 2,982.42
    * - die
-     - 6,620.64 x 3,303.72 (2.00:1)
+     - 6,057.60 x 3,012.66 (2.01:1)
 
 Lanes and memories
 ~~~~~~~~~~~~~~~~~~

@@ -220,10 +220,7 @@ Not covered by the bench
 Results
 -------
 
-The figures below were measured with the following commands, from the repository root with four cores, on the lane RTL of the commit that shares the inverter's aligner and rounders:
-
-- ``signoff run signoff/seward_eq.toml --only bench,mutants -j 4``
-- ``signoff run signoff/seward_eq.toml --only coverage -j 4``
+The bench and mutant figures below were measured on the RTL after the lane's timing rework (commit af99e5e) with ``signoff run signoff/seward_eq.toml --only bench`` and ``--only mutants -j 6``. Coverage was measured with ``--only coverage -j 4`` on the earlier RTL that shares the inverter's aligner and rounders, and has not been measured again since the rework.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +230,13 @@ The figures below were measured with the following commands, from the repository
      - bar
      - wall time
    * - bench, 12 runs
-     - pass, 18.9 s of Verilator run time
+     - pass, 17.6 s of Verilator run time
      - 40 s
-     - 90 s with the build
+     - 84 s with the build
    * - mutants, all modules
      - 24 of 30 caught (80%), fails
      - 26 of 30 (85%)
-     - 976 s with the bench
+     - 701 s with the bench
    * - mutants, control logic
      - 17 of 20 caught (85%)
      - 14 of 20 (70%)
@@ -253,9 +250,9 @@ The figures below were measured with the following commands, from the repository
      - 90%
      - same run
 
-Mutants took 16 to 19 minutes over the runs made, which is most of the 20 minutes that CI aims at for a landing, and coverage takes under 2 minutes more. The draw comes from the expression text, so the lane mutants move whenever the lane RTL is reworked, while the top-level ones have stayed the same over four runs.
+Mutants took 16 to 19 minutes over the runs made at four cores and 12 minutes at six, which is most of the 20 minutes that CI aims at for a landing, and coverage takes under 2 minutes more. The draw comes from the expression text, so the lane mutants move whenever the lane RTL is reworked, while the top-level ones have stayed the same over four runs.
 
-Each survivor below was examined, and none of them can be caught from the ports by a short test, for the reason given.
+Each survivor below but the one in the leading-one search was examined, and none of those can be caught from the ports by a short test, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +266,10 @@ Each survivor below was examined, and none of them can be caught from the ports 
      - The counter then runs 0, 3, 2, 1, 4, 7, 6, 5, 8 and still settles after eight cycles. It is equivalent, but the proof does not finish on the full design.
    * - eq_reset_sync.sv:11, second stage of the fabric reset synchronizer not reset
      - The fabric logic enters reset at the next hclk edge instead of at once. The AHB outputs and the address phase are reset straight from hresetn, and a request withdrawn one cycle later may still be carried out, which the interface allows.
-   * - eq_lane.sv:397, lane 2 ignores the DROPPED state of context 1 in idle
+   * - eq_lane.sv:417, lane 2 ignores the DROPPED state of context 1 in idle
      - A context is DROPPED only while the first carrier of the next group waits in the lane, so the detector is busy and idle is low anyway.
-   * - lane_pkg.sv:206, bit 0 of one 4-bit stage of the leading-one search for the lane 0 inverter block shift
-     - That stage holds positions 8 to 15, and every position up to 14 gives a block shift of 0. Kernels with a leading one at 14 or 15 occur in lane 0 in most cases and would catch a mutated stage 14 or 15, so the stage is one of 8 to 13, where both values give 0.
+   * - lane_pkg.sv:202, bit 5 of the selected byte held at 1 in the leading-one search for the lane 0 inverter block shift of M_00
+     - The mutant moves the lead only when the leading one lies in bits 0 to 4 of its byte, and in the low two bytes every lead up to 14 gives a block shift of 0. It changes the shift only for a lead in bits 16 to 20 or 24 to 28 of M_00. Whether any case reaches those magnitudes in lane 0 was not checked; this survivor was drawn for the first time with the halving search and is not yet analysed further.
    * - lane_round.sv:41, bit 1 of a negative shift cleared in the lane 0 q rounder
      - The only negative q shift in any case is -1, with a block shift of 13, where q is above its limit of 32768 with either shift. A difference needs the noise estimate at its ceiling and a mean error power below 1/16 LSB^2 in the same group, which is less than the quantization noise of the 12-bit samples.
    * - ingress.sv:317, car_order and car_mu_n loaded in every cycle (two mutants)

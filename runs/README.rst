@@ -60,6 +60,51 @@ Each run that decided something has a record in this folder. Timing figures are 
      - not run
      - not run
      - 1,378,242
+   * - eq_lane 6, RTL 5b11965, no generic abc pass, rebuffer chains removed
+     - eq_lane, placement closure: synthesis, repair and RTL
+     - placement
+     - -3.521
+     - -3,154
+     - not run
+     - not run
+     - not run
+     - 1,424,391
+   * - eq_lane 8, RTL 888ddcf, no routability mode
+     - eq_lane, placement closure: synthesis, repair and RTL
+     - placement
+     - -2.476
+     - -605
+     - not run
+     - 39,415 (probe, no tree)
+     - not run
+     - 1,328,282
+   * - eq_lane 12, RTL 6ff09ab, fences lifted for global placement
+     - eq_lane, placement closure: synthesis, repair and RTL
+     - placement
+     - -1.052
+     - -13.2
+     - not run
+     - not run
+     - not run
+     - 1,216,619
+   * - eq_lane 13, RTL af99e5e
+     - eq_lane, placement closure: synthesis, repair and RTL
+     - placement
+     - -0.324
+     - -5.49
+     - not run
+     - not run
+     - not run
+     - 1,211,961
+   * - eq_lane 14, RTL af99e5e, outline 1,469.28 x 2,559.06 um
+     - eq_lane, placement closure: synthesis, repair and RTL
+     - placement
+     - -0.051
+     - -0.154
+     - not run
+     - not run
+     - not run
+     - 1,210,722
    * - seward_eq 1, scan_en unbuffered
      - seward_eq, first placement
      - placement
@@ -105,7 +150,16 @@ Each run that decided something has a record in this folder. Timing figures are 
      - not run
      - not run
      - 513,219
+   * - seward_eq 6, lane views of eq_lane 12 (old lane outline)
+     - eq_lane, placement closure: synthesis, repair and RTL
+     - placement
+     - +0.241
+     - 0
+     - not run
+     - not run
+     - not run
+     - 511,229
 
-Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan) and "Floorplan check on a damaged database" (the floorplan check seen to fail).
+Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing).
 
-The layout pictures eq_lane_place.png and seward_eq_place.png show the latest placement of each level.
+The layout picture eq_lane_place.png shows run eq_lane 14. seward_eq_place.png shows run seward_eq 5, the last top placement whose picture was drawn.

@@ -13,8 +13,8 @@ set row_height 3.78
 set sram_width 784.48
 set sram_height 191.34
 set map_channel 80.0
-set side_channel 815.5
-set logic_height 1914.6
+set side_channel 675.0
+set logic_height 1624.0
 set core_margin_x 4.8
 set core_margin_y 3.78
 
