@@ -52,7 +52,7 @@ Bench and mutant figures come from commit af99e5e (`signoff run signoff/seward_e
 make ci
 ```
 
-It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. `make LEVEL=eq_lane place` and `make LEVEL=seward_eq place` build the placed databases under `build/`, which should be a link to a folder outside the checkout, and `make LEVEL=eq_lane cts`, `global-route` and `route` continue from placement. On the lane's current outline `make LEVEL=seward_eq place` stops in the top's floorplan (see Status). A dry run of `.ci/run` from an empty build folder took about 30 minutes, above the 20-minute aim, most of it in the mutants and the lane's global placement (13 minutes at eight threads); stages whose inputs have not changed are not rerun.
+It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. `make LEVEL=eq_lane place` and `make LEVEL=seward_eq place` build the placed databases under `build/`, which should be a link to a folder outside the checkout, and `make LEVEL=eq_lane cts`, `global-route` and `route` continue from placement. On the lane's current outline `make LEVEL=seward_eq place` stops in the top's floorplan (see Status). A dry run of `.ci/run` on commit 5c7686f, in a fresh clone with an empty HOME, passed in 774 s: every flow stage was rebuilt (the lane's global placement took 469 s at eight threads) while the mutants ran beside it (707 s at six cores). Stages whose inputs have not changed are not rerun.
 
 ## Tools
 
