@@ -15,7 +15,7 @@ Closed: the RTL is bit-exact against the model on every run of the testbench, an
 Open:
 
 - On the placed lane 3 of 154 memory read-data registers lie just outside their channel, which the floorplan check reports.
-- The lane does not route: global routing overflows over the memory stack, whose channels are too narrow for the wires of their memories (run record "eq_lane, first global routes and where they overflow"). The floorplan is the next change.
+- The lane does not route yet: on the fifth and eighth placements global routing overflowed, all of it over the memory stack, whose channels are too narrow for the wires of their memories (run record "eq_lane, first global routes and where they overflow"). The current placement has not been routed. The memory stack's floorplan is the next change.
 - The lane's clock tree has about 4 ns of insertion and 2.7 ns of skew, because the clock gates are clustered as sinks across the lane.
 - The top has not yet been placed on the lane's new, smaller outline: its floorplan stage stops on the grid check of its three memories (PSM-0069) and its pin placer reports sections too short for the FFT and LLR pins. Its figures below are from the last placement on the old outline.
 - The lane is much larger than planned. Its synthesized netlist holds 65,773 logic cells against the specification's 51,000 (1.5 x 34,000). The die is therefore about 6,060 x 3,010 um instead of 4,340 x 2,200 um.
