@@ -62,6 +62,33 @@ repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -repair_tns
 repair_timing -hold -hold_margin $eco_hold_margin
 report_corner_slack "after repair, changed nets without parasitics"
 
+# The nets that the repair created or changed have no extracted parasitics (EST-0027), so the
+# resizer sized their drivers for the pins alone: a sg13g2_buf_1 was left 614 um from its load at
+# 0.42 pF in the lane, and one at 0.31 pF on a top output. Those nets alone get a second design
+# repair on placement estimates, with every other net held by dont_touch. Placement estimates
+# cannot serve the whole repair: they read 1.6 ns better than the extraction and hide the hold
+# misses, and run on every net of the lane, design repair inserted 76 more buffers, after
+# which the antenna round's reroute stopped on congested guides (DRT-0352).
+set changed_nets 0
+set held_nets {}
+dict for {name pins} [net_signatures] {
+    set net [$block findNet $name]
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        incr changed_nets
+    } elseif {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "second design repair on $changed_nets changed nets, [llength $held_nets] nets held"
+estimate_parasitics -placement
+# every net on placement estimates, before the second repair
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_estimate_electrical.txt
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
 # Cells that kept their type stay where they are; new and resized cells are legalized.
 set locked {}
 foreach inst [$block getInsts] {
