@@ -55,7 +55,10 @@ proc route_and_repair_antennas {prefix wires_odb} {
     set antennas [check_antennas -report_file $antenna_report]
     if {$antennas > 0} {
         remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        # Three rounds of diodes on the global routes: after one, two lane nets at memory pins
+        # (ratio 299) and one top input net (ratio 238) kept their violation. The rounds work on
+        # global routes, so the detailed route still runs once.
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
         place_filler
         detailed_route_saved $drc_report
         set violations [detailed_route_num_drvs]
