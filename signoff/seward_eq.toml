@@ -1,6 +1,6 @@
 include = "signoff/seward_eq.limits.toml"
 design = "design.json"
-# drc and lvs read the whole die flat
+# drc and lvs read the whole die, or the top's own layout once each lane's own run has passed them
 patience = 3
 
 [vars]
@@ -21,6 +21,12 @@ gds = "build/seward_eq/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's extra rules are left out at the top, as at a release of over 10,000 cells: on the
+# top's own layout, with the lanes left empty, they had not ended after over two hours (band DRC
+# on run seward_eq 9). Each lane runs them in its own sign-off.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "eq_lane"
