@@ -92,6 +92,9 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -bu
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
+# registers and gates far from their leaf buffer get local buffers (cts.tcl gives the figures)
+localize_far_clock_registers 200 100 sg13g2_buf_8
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -279,6 +279,83 @@ proc split_clock_loads {buffer_cell} {
     }
 }
 
+# Centre of a pin, in database units.
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# The tree builder's leaf clusters can hold registers far from their buffer: on run eq_lane 18,
+# 120 clock nets had a register over 200 um from their driver, up to 1,334 um, and a gated
+# tree's held registers, placed together far from the rest of their gate's registers, got
+# 0.39 to 0.53 ns of clock transition (placement estimates, typical corner) against the limit
+# of 0.15 ns; the tree builder also moves clock gates up to 1,149 um from the buffer that feeds
+# them. Registers and gates further than max_um from their buffer are gathered in clusters of
+# at most 8 within cluster_um, and each cluster gets a buffer of its own at its centre, driven
+# by the net that drives the leaf's buffer: the same depth in the tree, with the long wire on
+# a buffer's input instead of on clock pins. Returns the number of registers and gates moved.
+proc localize_far_clock_registers {max_um cluster_um buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$max_um * $dbu}]
+    set reach [expr {$cluster_um * $dbu}]
+    set moved 0
+    set added 0
+    foreach net [clock_nets] {
+        set driver [driver_iterm $net]
+        set driver_inst [$driver getInst]
+        if {![is_buffer $driver_inst]} {
+            continue
+        }
+        set input [clock_input $driver_inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        lassign [iterm_center $driver] dx dy
+        set far {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [is_buffer $inst] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            lassign [iterm_center $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit} {
+                lappend far [list $x $y $iterm]
+            }
+        }
+        set far [lsort -integer -index 0 $far]
+        set cluster 0
+        while {[llength $far] > 0} {
+            set far [lassign $far seed]
+            lassign $seed sx sy
+            set members [list $seed]
+            set rest {}
+            foreach item $far {
+                lassign $item x y
+                if {[llength $members] < 8 && abs($x - $sx) + abs($y - $sy) <= $reach} {
+                    lappend members $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set far $rest
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+            set output [clock_buffer [$net getName]_local_$cluster $buffer_cell $x $y [$input getNet]]
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $output
+                incr moved
+            }
+            incr cluster
+            incr added
+        }
+    }
+    puts "clock registers and gates over $max_um um from their buffer: $moved, moved onto $added local buffers"
+    return $moved
+}
+
 # Centre of the port's first pin shape, in database units.
 proc port_center {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
