@@ -16,7 +16,8 @@ RTL_FILES := $(if $(filter seward_eq,$(LEVEL)),$(filter-out rtl/eq_lane.sv rtl/l
 export RTL_FILES
 
 LONGLIFE := build/longlife/longlife.sdc
-LEVEL_TCL := $(wildcard flow/$(LEVEL)/*.tcl)
+# the level's floorplan scripts; its clock script is an input of the clock stage alone
+LEVEL_TCL := $(filter-out flow/$(LEVEL)/clock.tcl,$(wildcard flow/$(LEVEL)/*.tcl))
 LANE_VIEWS := $(LANE)/views/eq_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/eq_lane_$(corner).lib)
 VIEWS_FOR_LEVEL := $(if $(filter seward_eq,$(LEVEL)),lane-views $(LANE_VIEWS))
 
