@@ -368,8 +368,63 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 0 markers, 1 antenna net, no open net
      - 564,565
 
-signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and holds the figures of the lane's whole run on run eq_lane 18 after its repair stage. The top has no row, since its whole run cannot end (see its drc row in signoff/pending).
+   * - eq_lane 18, repaired with the trunk fix, whole sign-off run
+     - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
+     - sign-off
+     - -2.961 (sign-off), -2.347 (flow)
+     - -539.7 (sign-off)
+     - +0.071
+     - 90
+     - DRC, LVS, routing and parasitics pass their items; 2 antenna nets
+     - 1,421,265
+   * - seward_eq 10, placement
+     - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
+     - placement
+     - +0.182
+     - 0
+     - not run
+     - not run
+     - not run
+     - 507,450
+   * - seward_eq 10, clock tree
+     - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
+     - clock tree
+     - -1.099
+     - -2.70
+     - +0.050
+     - not run
+     - not run
+     - 559,066
+   * - seward_eq 10, global route
+     - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
+     - global route
+     - -0.059
+     - -0.13
+     - +0.002
+     - 123
+     - not run
+     - 559,066
+   * - seward_eq 10, routed, repair stage with the second design repair
+     - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
+     - repair on the routed database, final
+     - -0.203 (scan_out[9] in functional mode)
+     - -0.20
+     - +0.062 slow, -0.012 fast
+     - 123
+     - 0 markers, 1 antenna net, no open net
+     - 562,273
+   * - eq_lane 19, synthesis 0bcf6e2, local clock buffers
+     - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
+     - clock tree
+     - -0.248
+     - -6.97
+     - +0.017
+     - not run
+     - not run
+     - 1,399,721
 
-Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis) and "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9).
+signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and holds the figures of the lane's whole run on run eq_lane 18 repaired with the trunk fix. The top has no row yet, since its whole run has not ended (see its drc row in signoff/pending).
 
-The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 18 with its H-tree after the repair stage of commit 5493a90, and seward_eq_route.png the routed top of run seward_eq 9 after its repair stage with the trunk fix, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
+Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9) and "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers).
+
+The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 18 with its H-tree after the repair stage of commit 5493a90, and seward_eq_route.png the routed top of run seward_eq 10 after its repair stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).

@@ -1,0 +1,73 @@
+Repaired lane in sign-off, top run 10, and local clock buffers in the lane
+=========================================================================
+
+The lane of run eq_lane 18 with the repair stage's trunk fix (commit 6fa7f43) had its whole sign-off run. The top was laid out again on that lane's views as run seward_eq 10, with a repair stage whose second design repair times the nets it changes on placement estimates. The lane's clock stage gained local buffers for registers far from their leaf, and run eq_lane 19 started from the synthesis of commit 0bcf6e2 with it.
+
+Second design repair in the repair stage
+----------------------------------------
+
+The repair stage's design and timing repair work on the extraction of the routed database, and the nets that they create have no parasitics (EST-0027). On run seward_eq 9 this left wire28186, a sg13g2_buf_1, driving 0.31 pF of wire to the scan_out[3] output at 1.9 ns of slew, and the lane's worst path ran through a sg13g2_buf_1 at 0.42 pF. Since commit 1315df9 the nets that the repair changed get a second design repair on placement estimates, with every other net held by dont_touch, so that the extraction still times the rest.
+
+Reading the extraction over placement estimates, so that only the new nets would be estimated, is refused by the timer (EST-0104, inconsistent parasitics state). On the repair-stage input of run seward_eq 9 (4 threads, a probe without rerouting), the first repair inserted 65 buffers in 89 nets and 110 hold buffers; the second found 16 slew violations on the 439 changed nets, sized up 4 cells and inserted 16 buffers, and turned wire28186 into a sg13g2_buf_4. The report of every net on placement estimates then listed no slew or capacitance violation.
+
+The antenna round now gives three rounds of diodes on the global routes before its one detailed reroute (commit 62beebc), since one round left two lane nets at memory pins and one top net over the ratio.
+
+Top run 10
+----------
+
+Run seward_eq 10 is built by the flow of commit 62beebc on the lane views that the flow wrote from the repaired lane (``make LEVEL=eq_lane views``, one corner a session), at 8 threads: global placement 225 s, placement 82 s, clock tree 398 s, global route 196 s, detailed route 2,537 s, repair stage 1,700 s and final stage 140 s.
+
+In the repair stage, design repair on the extraction found 108 slew violations, sized 51 cells and inserted 52 buffers; the second design repair on the 369 changed nets found 12 more, sized 5 cells and inserted 8 buffers. 2,660 nets were routed again with no marker, and one antenna net remained. The final stage's extraction reaches every load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner unless noted
+     - run seward_eq 9
+     - run seward_eq 10
+   * - setup WNS / TNS, final stage
+     - -1.568 ns on scan_out outputs
+     - -0.203 ns / -0.203 ns, from u_lane3 to scan_out[9]
+   * - hold, slow / fast, final stage
+     - +0.145 / -0.006 ns
+     - +0.062 / -0.012 ns (fast: u_ingress.car_data[45]_reg to u_lane2)
+   * - cells / cell area
+     - 33,458 / 564,565 um2
+     - 33,052 / 562,273 um2
+   * - routing markers / antenna nets / nets the extraction misses
+     - 0 / 1 / 0
+     - 0 / 1 / 0
+
+The worst output path now reads::
+
+   1    0.044    0.277    5.019    6.043 ^ u_lane2/scan_out[0] (eq_lane)
+   ...
+                                    -0.203   slack (VIOLATED)
+
+where run 9 had a sg13g2_buf_1 at 0.309 pF and 1.945 ns of slew on the same kind of path.
+
+Flat timing
+-----------
+
+``make flat-timing`` on run seward_eq 10 with the repaired lane of run 18 (both final netlists and SPEF files)::
+
+   flat func slow: setup -2.285 ns (TNS -1301.820 ns), hold -1.037 ns, pins without parasitics 0
+   flat func fast: setup 2.147 ns (TNS 0.000 ns), hold -0.604 ns, pins without parasitics 0
+   flat shift slow: setup 6.384 ns (TNS 0.000 ns), hold -1.037 ns, pins without parasitics 0
+   flat shift fast: setup 7.384 ns (TNS 0.000 ns), hold -0.604 ns, pins without parasitics 0
+
+The setup miss is the lane's own worst path, u_maps.u_channel_high.rdata[1]_reg to u_pool.g_mult[6].u_mult.b_q[12]_reg, in each of the four lanes. The hold misses are on the top's outputs, such as llr_data[85]: the top's constraints place the output's external delay at the mean clock arrival of the registers, and read flat that mean takes in the lanes' registers, whose clock arrives about 1.5 ns after the top's (3.655 ns at u_lane2's u_output.g_spare[2].spare_word[114]_reg against 2.158 ns at llr_data[85]_reg). The hierarchical check at the top, which sees the lanes through their views, takes the mean of the top's own registers. The flat check therefore does not yet judge the top's ports as sign-off does; this is listed as a weakness of the script.
+
+Scan flush
+----------
+
+``make scan-flush`` on the repaired lane's final netlist (7,583 scan flops) passed: ``SCAN FLUSH PASS: 3 chains, 2628 shift cycles`` (Verilator build 770 s, flush 29 s). On the final netlists of run seward_eq 10 with four copies of that lane (34,689 scan flops) it passed as well: ``SCAN FLUSH PASS: 16 chains, 2628 shift cycles`` (build 1,428 s, flush 95 s).
+
+Local clock buffers in the lane
+-------------------------------
+
+The lane's whole sign-off run found 29 register clock pins over the 150 ps clock transition limit at the typical corner (393 ps at u_detector.g_context[1].held_noise[30]_reg). A probe on the routed lane found 120 clock nets with a register over 200 um from the buffer that drives it, up to 1,334 um: the tree builder's leaves under the clock gates of u_detector.g_context[0] and [1] hold the held_noise registers, which lie together far from the rest of their gate's registers. The flow's clock buffers were also followed by clock gates up to 1,149 um away, which the tree builder moves towards their registers.
+
+Since commit 49dba7c the clock stage gathers registers and gates over 200 um from their buffer in clusters of at most 8 within 100 um, and gives each cluster a sg13g2_buf_8 at its centre, driven by the net that drives the leaf's buffer. On the routed lane of run 18 (typical corner, placement estimates, a probe without legalization) it moved 354 registers and gates onto 182 buffers; the register clock pins over 150 ps fell from 50 to 0 and the worst transition from 0.527 to 0.058 ns. Regrouping the far registers onto other leaves of their gate's tree instead moved 356 of them, but left the 50 pins over the limit, since no leaf of those trees lies near the held_noise registers.
+
+Run eq_lane 19 (synthesis of commit 0bcf6e2, clock stage of commit 49dba7c, 8 threads) moved 416 registers and gates onto 220 local buffers. After the tree and its repair it reads setup -0.248 ns (TNS -6.97 ns) and hold +0.017 ns on placement estimates, against -0.323 ns (TNS -11.2 ns) and +0.039 ns on run 18, with 95,023 cells and 1,399,721 um2. The local buffers add the wire to their input to their registers' clock: the latest register clock arrival is 4.313 ns at u_detector.g_context[1].held_noise[3]_reg, against the balance target of 3.449 ns.
