@@ -63,19 +63,19 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
 # memory outputs, need no parasitics
 set unannotated $partial
 foreach line [lrange [split $text "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match "Found *" $driver]} {
         continue
     }
-    if {[string first / $name] < 0} {
-        set object [get_ports -quiet $name]
-        set net [get_nets -quiet $name]
+    if {[string first / $driver] < 0} {
+        set object [get_ports -quiet $driver]
+        set net [get_nets -quiet $driver]
     } else {
-        set object [get_pins -quiet $name]
+        set object [get_pins -quiet $driver]
         set net [get_nets -quiet -of_objects $object]
     }
     if {$object eq ""} {
-        fail "the annotation report names $name, which the design lacks"
+        fail "the annotation report names $driver, which the design lacks"
     }
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         incr unannotated
