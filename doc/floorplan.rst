@@ -215,6 +215,8 @@ Left to build the lane's whole tree, the tree builder gave the ungated registers
 
 At each of the lane's 32 leaves the ungated registers hang on a buffer of their own and the clock gates on buffers of at most 8 gates each, placed at their gates' centre. After the tree each group of registers, a leaf's ungated ones or a gate's, is brought to one mean arrival by sg13g2_buf_16 in series in front of its leaf's register buffer or its gate: only delay is added, towards the latest group's mean, leaving out the latest groups that hold 5% of the registers, in two rounds. Without this step the gated groups came 0.2 to 0.8 ns after the ungated registers, since a gate and its own tree sit below the leaf's tree.
 
+The tree builder's leaves under a clock gate can hold registers far from their buffer, where a gate's registers lie in a few places across the lane: on the routed lane of run eq_lane 18, 120 clock nets had a register over 200 um from their driver, up to 1,334 um, and 29 register clock pins broke the 150 ps clock transition limit at the typical corner at sign-off. Before the balance, the lane's clock stage therefore gathers the registers and gates over 200 um from their buffer in clusters of at most 8 within 100 um and hangs each cluster on a sg13g2_buf_8 of its own at its centre, driven by the net that drives the leaf's buffer, so that the cluster keeps its depth in the tree and the long wire ends on a buffer's input (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane").
+
 .. list-table::
    :header-rows: 1
 
@@ -231,7 +233,7 @@ At each of the lane's 32 leaves the ungated registers hang on a buffer of their 
      - the pin's chain and every net of the H-tree, the leaves' nets included
      - the nets of the trunk above
    * - below the upper tree
-     - the tree builder's local trees on each leaf's register net and each gated net, then the groups' balance
+     - the tree builder's local trees on each leaf's register net and each gated net; a local sg13g2_buf_8 for each cluster of registers and gates over 200 um from their buffer; then the groups' balance
      - the tree builder's tree on the band's net, hclk and every gated net
    * - memories, about 0.8 ns ahead of their registers
      - each on its own chain of sg13g2_buf_16 at most 600 um apart from the tree net that brings it nearest to 0.8 ns

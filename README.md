@@ -12,7 +12,7 @@ The specification is in `doc/` (reStructuredText, starting at `doc/specification
 
 The design is not signed off. Both levels are routed, repaired on the routed database, extracted and streamed to GDS. The lane's whole sign-off run has ended on run eq_lane 18 repaired with the trunk fix (commit 6fa7f43), and its figures stand in runs/signoff.csv: its DRC (with the kit's extra rules), LVS, routing and parasitics pass. The top, laid out again on that lane's views as run seward_eq 10, has been routed and repaired; its whole sign-off run waits for a lane run in which DRC and LVS pass outright, since sign-off takes the lanes as black boxes only then (the lane's pending rows for them have been removed, and `signoff run --only drc,lvs` on the lane was running at landing). The RTL is frozen at commit b1b313d (specification, "RTL freeze"). Timing is not closed at either level.
 
-Closed: the RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. Both levels route with no marker from the router and no net that the extraction misses. The lane's whole run (run eq_lane 18 repaired with the trunk fix) passes lock, design, structure, placement, grid, bench, crossings, macros, equivalence, coverage, corners, exceptions, constraints, sdc, power, gatesim, IR drop, the lane's mutants, DRC, LVS, routing and parasitics, and hold at every corner; DRC, LVS, routing and parasitics fail there only on their obsolete pending rows. The top's run without DRC on run seward_eq 9 passed lock, design, size, structure, placement, grid, crossings, equivalence, bench, rtl, corners, coverage, clocks, constraints, exceptions, sdc, power, gatesim, routing, parasitics and IR drop (0.32% against 0.5%). The scan flush passes on the repaired lane's final netlist, and `make xprop` passes on the frozen RTL.
+Closed: the RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. Both levels route with no marker from the router and no net that the extraction misses. The lane's whole run (run eq_lane 18 repaired with the trunk fix) passes lock, design, structure, placement, grid, bench, crossings, macros, equivalence, coverage, corners, exceptions, constraints, sdc, power, gatesim, IR drop, the lane's mutants, DRC, LVS, routing and parasitics, and hold at every corner; DRC, LVS, routing and parasitics fail there only on their obsolete pending rows. The top's run without DRC on run seward_eq 9 passed lock, design, size, structure, placement, grid, crossings, equivalence, bench, rtl, corners, coverage, clocks, constraints, exceptions, sdc, power, gatesim, routing, parasitics and IR drop (0.32% against 0.5%). The scan flush passes on the repaired lane's final netlist and on run seward_eq 10's with its four lanes, and `make xprop` passes on the frozen RTL.
 
 Open:
 
