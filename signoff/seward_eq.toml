@@ -95,12 +95,12 @@ reason = "asserted asynchronously and released through the core's two-stage rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.u_*_tx.req*", "u_cdc.*_ack", "u_cdc.request_core*"]
+from = ["u_cdc.u_*_tx.req*", "u_cdc.u_*_rx.ack*", "u_cdc.request_core*"]
 reason = "request and acknowledge of each four-phase handshake, a single register into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_running", "core_configured", "u_cdc.core_up*"]
+from = ["u_control.running*", "u_control.configured*", "u_cdc.core_up*"]
 reason = "core state flags read by the fabric, each a single register into a two-stage synchronizer"
 
 [[crossing]]
