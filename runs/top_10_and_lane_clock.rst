@@ -71,3 +71,34 @@ The lane's whole sign-off run found 29 register clock pins over the 150 ps clock
 Since commit 49dba7c the clock stage gathers registers and gates over 200 um from their buffer in clusters of at most 8 within 100 um, and gives each cluster a sg13g2_buf_8 at its centre, driven by the net that drives the leaf's buffer. On the routed lane of run 18 (typical corner, placement estimates, a probe without legalization) it moved 354 registers and gates onto 182 buffers; the register clock pins over 150 ps fell from 50 to 0 and the worst transition from 0.527 to 0.058 ns. Regrouping the far registers onto other leaves of their gate's tree instead moved 356 of them, but left the 50 pins over the limit, since no leaf of those trees lies near the held_noise registers.
 
 Run eq_lane 19 (synthesis of commit 0bcf6e2, clock stage of commit 49dba7c, 8 threads) moved 416 registers and gates onto 220 local buffers. After the tree and its repair it reads setup -0.248 ns (TNS -6.97 ns) and hold +0.017 ns on placement estimates, against -0.323 ns (TNS -11.2 ns) and +0.039 ns on run 18, with 95,023 cells and 1,399,721 um2. The local buffers add the wire to their input to their registers' clock: the latest register clock arrival is 4.313 ns at u_detector.g_context[1].held_noise[3]_reg, against the balance target of 3.449 ns.
+
+Sign-off of the repaired lane
+-----------------------------
+
+``signoff run signoff/eq_lane.toml --record -j 7`` on run eq_lane 18 repaired with the trunk fix ended in about 2 h 10 min::
+
+   SIGNOFF FAIL eq_lane (not signed off): 18 passed; failed: routing, drc, lvs, parasitics; open: size, rtl, antenna, slack, clocks, electrical
+
+Routing, DRC (the main and the extra rules, 7,023 s), LVS and parasitics passed every item of their own and failed only on their pending rows from the run before the trunk fix ("nothing fails under the pending row"), which were then removed. Setup reads -2.961 ns (957 of 15,565 endpoints), hold +0.071 ns, 491 pins over the transition limit at the slow corner, 2 antenna nets (ratios 299.2 and 215.7) and 29 register clock pins over 150 ps at the typical corner. With the rows removed, ``signoff run signoff/eq_lane.toml --only drc,lvs -j 7`` on the same GDS passed both (DRC 6,275 s, LVS 1,879 s), which lets the top's sign-off take the lanes as black boxes.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/seward_eq.toml --record -j 10`` on run seward_eq 10 ran whole in about 45 minutes, with the lanes taken as black boxes on the lane run above and the kit's extra rules left out (``[decks] extra_rules = false``), and wrote the top's row of runs/signoff.csv::
+
+   PASS  drc          3 of 3 items passed, 2227 s
+           note: black boxes, not checked inside: eq_lane (passed in build/signoff/eq_lane_decks_eco2/report.json)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   FAIL  lvs          11 of 12 items passed, 2130 s
+           fail pending/*: nothing fails under the pending row seward_eq:lvs: remove the row
+   PASS  ir           2 of 2 items passed, 1692 s
+   OPEN  slack        34 of 36 items passed, 315 s
+           fail setup/func/slow_1p08V_125C: -0.10252 ns (at least 0), u_lane0/llr_valid to u_merge.g_lane[0].u_buffer.entries[1][22]_reg/D; 10 of 9597 endpoints miss, by 0.5518 ns in all
+           fail output_setup/func/slow_1p08V_125C: -0.3728 ns (at least 0), u_lane3/scan_out[0] to scan_out[9]; 3 of 197 endpoints miss, by 0.6907 ns in all
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail eq_lane: build/signoff/eq_lane_whole_eco2/report.json says FAIL
+   SIGNOFF FAIL seward_eq (not signed off): 22 passed; failed: crossings, macros, lvs, record; open: mutants, antenna, slack, electrical, levels
+
+DRC, LVS, routing, parasitics, macros, IR drop, clocks, gatesim, rtl, equivalence and hold at every corner (+0.005 ns) pass their items; LVS, macros and record failed only on pending rows that the run made obsolete (the top's DRC 'tool:' row among them), which were removed. The electrical check finds 23 pins over the transition limit at the slow corner (worst 1.312 ns at _20931_/B), and one antenna net remains (net22216, ratio 249.7).
+
+Crossings failed on names: the synthesis of commit 0bcf6e2 keeps the handshakes' acknowledge registers as u_cdc.u_*_rx.ack and the core-state flags as u_control.running and u_control.configured, which the crossing entries did not name, so 7 crossings were unlisted and two entries matched nothing. With the entries renamed (commit 96e70a7), ``--only crossings`` on the same run passes 7 of 7 items.
