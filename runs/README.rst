@@ -406,12 +406,12 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 559,066
    * - seward_eq 10, routed, repair stage with the second design repair
      - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
-     - repair on the routed database, final
-     - -0.203 (scan_out[9] in functional mode)
-     - -0.20
-     - +0.062 slow, -0.012 fast
+     - repair on the routed database, final, whole sign-off run
+     - -0.203 (flow, scan_out[9] in functional mode); sign-off -0.103 (llr_valid into u_merge) and -0.373 (scan_out[9])
+     - -0.20 (flow); -0.55 and -0.69 (sign-off)
+     - +0.062 slow, -0.012 fast (flow); +0.005 (sign-off)
      - 123
-     - 0 markers, 1 antenna net, no open net
+     - 0 markers, no open net; sign-off DRC passes with the lanes as black boxes; 1 antenna net
      - 562,273
    * - eq_lane 19, synthesis 0bcf6e2, local clock buffers
      - "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"
@@ -423,7 +423,7 @@ Each run that decided something has a record in this folder. Timing figures are 
      - not run
      - 1,399,721
 
-signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and holds the figures of the lane's whole run on run eq_lane 18 repaired with the trunk fix. The top has no row yet, since its whole run has not ended (see its drc row in signoff/pending).
+signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and holds the figures of the lane's whole run on run eq_lane 18 repaired with the trunk fix. The top's row comes from `signoff run signoff/seward_eq.toml --record` on run seward_eq 10.
 
 Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9) and "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers).
 
