@@ -56,6 +56,10 @@ remove_fillers
 if {![grt::have_routes]} {
     flow_error "the routed database holds no global routes for the incremental router"
 }
+# The incremental reroute keeps the routing stage's layers: clock nets on Metal4 and Metal5.
+# Without them it guided the rerouted trunk nets over Metal3 (23 segments at the top and 32 in
+# the lane in the trunk report of runs seward_eq 10 and eq_lane 18).
+set_routing_layers -signal Metal1-$::signal_top_layer -clock Metal4-Metal5
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns
