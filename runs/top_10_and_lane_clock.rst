@@ -102,3 +102,26 @@ Sign-off of the top
 DRC, LVS, routing, parasitics, macros, IR drop, clocks, gatesim, rtl, equivalence and hold at every corner (+0.005 ns) pass their items; LVS, macros and record failed only on pending rows that the run made obsolete (the top's DRC 'tool:' row among them), which were removed. The electrical check finds 23 pins over the transition limit at the slow corner (worst 1.312 ns at _20931_/B), and one antenna net remains (net22216, ratio 249.7).
 
 Crossings failed on names: the synthesis of commit 0bcf6e2 keeps the handshakes' acknowledge registers as u_cdc.u_*_rx.ack and the core-state flags as u_control.running and u_control.configured, which the crossing entries did not name, so 7 crossings were unlisted and two entries matched nothing. With the entries renamed (commit 96e70a7), ``--only crossings`` on the same run passes 7 of 7 items.
+
+Own checks on this pass
+-----------------------
+
+On the repaired lane of run 18 and on run seward_eq 10 (final databases):
+
+- ``make check-longlife``: every derate and transition limit in force in both modes at both corners, at both levels.
+- ``make clock-report`` (register clock arrival in ns, extracted parasitics)::
+
+     clock  corner registers       min      mean       max    spread
+     lane clk    slow  7587     2.390     3.212     3.626     1.235
+     lane clk    fast  7587     1.084     1.463     1.820     0.735
+     top  clk    slow  3949     0.949     2.459     2.642     1.693
+     top  hclk   slow   415     1.753     1.821     1.905     0.152
+     top  clk    fast  3949     0.520     1.139     1.266     0.747
+     top  hclk   fast   415     0.790     0.850     0.930     0.140
+
+- ``scripts/trunk_report.py`` fails at both levels: 32 trunk segments on Metal3 away from their pins in the lane (17 of them on clock_h0100_1_net) and 23 at the top (11 on clock_branch_2_net, 86.6 um of Metal3 runs, and 10 on the nets of repair buffers that the top's timing repair put into the trunk, net27218 to net27220). The repair stage's incremental global route ran without the routing stage's layer setting, so the trunk nets that it routes again whole got guides on Metal3; since commit 1a517a2 it sets clock nets to Metal4 and Metal5 first. Run eq_lane 19's routing stage also fails the report, with 19 short pieces on Metal3: its global route, at an overflow of 240 against 90 on run 18, took the trunk rule off seven trunk nets to ease congestion (GRT-0273), which run 18's did on four. Neither fix has been laid out yet.
+
+Run eq_lane 19 after routing
+----------------------------
+
+Global route took 48 minutes (12 on run 18) and left an overflow of 240 (Metal4 167, Metal2 50), spread over the lane rather than on the local clock buffers' nets; setup read -1.945 ns (TNS -810.7 ns) and hold -0.236 ns on global-route parasitics, against -2.162 ns on run 18. Detailed routing took 6,714 s and ended with no marker and 12 antenna nets after its antenna round. Its repair stage was stopped at landing, since it could not end in the session; it reruns with the repair stage of this commit.

@@ -17,11 +17,12 @@ Closed: the RTL is bit-exact against the model on every run of the testbench, an
 Open:
 
 - Lane setup: -2.961 ns at sign-off (957 endpoints) on run 18 repaired with the trunk fix. The repair stage sized the drivers of the nets it creates without parasitics (EST-0027), and left a sg13g2_buf_1 614 um from its load at 0.42 pF on the worst path. Since commit 1315df9 the repair stage gives the nets it changed a second design repair on placement estimates; on the top (run seward_eq 10) the functional scan_out paths went from -1.568 to -0.203 ns with it. It has not yet run on a lane (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane").
-- Lane clocks: 29 register clock pins over the 150 ps clock transition limit at the typical corner (393 ps), on tree leaves whose registers lie up to 1,334 um from their buffer. The clock stage of commit 49dba7c gives such registers local buffers; on run eq_lane 19's tree it did so for 416 registers and gates, and that run was in detailed routing at landing. The H-tree's balance puts up to about 1.1 ns of delay buffers on some leaves and the insertion delay is about 3.3 to 3.4 ns (record "Lane H-tree and second full pass").
+- Lane clocks: 29 register clock pins over the 150 ps clock transition limit at the typical corner (393 ps), on tree leaves whose registers lie up to 1,334 um from their buffer. The clock stage of commit 49dba7c gives such registers local buffers; on run eq_lane 19's tree it did so for 416 registers and gates; that run is routed, and its repair stage has not yet run. The H-tree's balance puts up to about 1.1 ns of delay buffers on some leaves and the insertion delay is about 3.3 to 3.4 ns (record "Lane H-tree and second full pass").
 - Lane rtl check: 97 registers differ and 5 RTL registers have no partner on run 18, because synthesis folded constant bit lanes of arrays and removed flops that only load a 1. The synthesis of commit 0bcf6e2 passes the register comparison on its netlist and builds run eq_lane 19 (record "Lane rtl check and the synthesis of arrays and constant flops").
 - Lane electrical: 491 pins over the transition limit at the slow corner (the memory data inputs up to 4.14 ns) and 32 outputs over 300 fF, on the nets that the repair stage created without parasitics. Two antenna nets remain at ratios of 299 and 216 against 200; the antenna round now gives three rounds of diodes (commit 62beebc).
 - Top (run seward_eq 10, whole sign-off run): setup -0.103 ns at the slow corner from u_lane0/llr_valid into u_merge (10 endpoints), and -0.373 ns from the lanes' scan_out outputs in functional mode, which the lane views give 5.0 ns of clock-to-output with the lane's H-tree. 23 pins over the transition limit at the slow corner (worst 1.312 ns) and one antenna net (ratio 249.7). The levels check stays open until the lane's whole run says PASS or OPEN: that run says FAIL on the pending rows that its own figures made obsolete, and has not been repeated since they were removed.
 - Extra DRC rules at the top: they are left out there (`[decks] extra_rules = false`), and each lane runs them in its own sign-off. `make band-drc` runs the kit's deck on the top's own layout with the lanes left empty; on run seward_eq 9 its 37 rule tables found no marker outside the kit's memories, and its extra rules had not ended after over two hours.
+- Trunk report (`scripts/trunk_report.py`): fails at both levels on this pass, with 32 trunk segments on Metal3 in the lane and 23 at the top, rerouted so by the repair stage's incremental global route, which ran without the routing stage's layer setting; fixed in commit 1a517a2 and not yet laid out. Run eq_lane 19's routing stage has 19 short Metal3 pieces where its congested global route took the trunk rule off seven nets (GRT-0273).
 - Flat timing (`make flat-timing` on run seward_eq 10 with the repaired lane): setup -2.285 ns at the slow corner, the lane's own worst path in each lane; hold -1.037 ns (slow) and -0.604 ns (fast) on the top's outputs, because the script reads the outputs' external delay against the mean clock arrival of all registers, lanes included, where the top's own check takes the top's registers. The script does not yet judge the ports as the hierarchical check does.
 - The lane is much larger than planned: 65,706 logic cells synthesized against the specification's 51,000 (1.5 x 34,000), and the H-tree's balance adds about 850 clock buffers. The die is therefore about 6,170 x 3,070 um (run 18 after repair at 52%) instead of 4,340 x 2,200 um.
 - Mutants: 25 of 30 caught over all modules against 26 at the top since test=noise runs the ceiling case (control logic 17 of 20, which passes); every survivor is examined in the verification chapter.
@@ -31,7 +32,7 @@ The items that sign-off has measured stand in `signoff/pending` with their figur
 
 ## Targets and results
 
-Run eq_lane 18 (records "Lane H-tree and second full pass", "Repair stage on run eq_lane 18, and the top on its views" and "Repaired lane in sign-off, top run 10, and local clock buffers in the lane") is synthesized at commit b033dde, placed with the floorplan of commit f73d06e, clocked by the stage of commit 3572dfd, routed by the routing stage of commit 8ab752b and repaired by the repair stage of commit 6fa7f43 (trunk fix). Its whole sign-off run wrote runs/signoff.csv. Run seward_eq 10 is built by the flow of commit 62beebc on the views of that repaired lane; its whole sign-off run (with the configuration of commit 03a4886) wrote the top's row of runs/signoff.csv. Run eq_lane 19 (synthesis of commit 0bcf6e2, clock stage of commit 49dba7c) had reached detailed routing at landing. Bench figures come from commit af99e5e (`signoff run signoff/seward_eq.toml --only bench`) and coverage from commit 84c2022, whose RTL is that of af99e5e; the mutant figure comes from commit a2f0850 (record "Top mutants with the ceiling case"). The lane's placement figures come from run eq_lane 17 (commit 133edf6) and its clock-tree figures from runs 18 and 19. `runs/README.rst` has the run table. Timing before extraction uses placement or global-route parasitics, so it is an estimate.
+Run eq_lane 18 (records "Lane H-tree and second full pass", "Repair stage on run eq_lane 18, and the top on its views" and "Repaired lane in sign-off, top run 10, and local clock buffers in the lane") is synthesized at commit b033dde, placed with the floorplan of commit f73d06e, clocked by the stage of commit 3572dfd, routed by the routing stage of commit 8ab752b and repaired by the repair stage of commit 6fa7f43 (trunk fix). Its whole sign-off run wrote runs/signoff.csv. Run seward_eq 10 is built by the flow of commit 62beebc on the views of that repaired lane; its whole sign-off run (with the configuration of commit 03a4886) wrote the top's row of runs/signoff.csv. Run eq_lane 19 (synthesis of commit 0bcf6e2, clock stage of commit 49dba7c) is routed (no marker, overflow 240 at global route); its repair stage was stopped at landing. Bench figures come from commit af99e5e (`signoff run signoff/seward_eq.toml --only bench`) and coverage from commit 84c2022, whose RTL is that of af99e5e; the mutant figure comes from commit a2f0850 (record "Top mutants with the ceiling case"). The lane's placement figures come from run eq_lane 17 (commit 133edf6) and its clock-tree figures from runs 18 and 19. `runs/README.rst` has the run table. Timing before extraction uses placement or global-route parasitics, so it is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
