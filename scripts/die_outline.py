@@ -28,7 +28,7 @@ def read_cells(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", default="build/eq_lane/reports/final_cells.txt")
-    parser.add_argument("--core", nargs=2, type=float, default=(1459.68, 2551.50),
+    parser.add_argument("--core", nargs=2, type=float, default=(1487.52, 2615.76),
                         help="the lane core the flow builds now, width and height in um")
     args = parser.parse_args()
     try:

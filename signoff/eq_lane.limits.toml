@@ -1,7 +1,8 @@
 # eq_lane: one of the four lane partitions of seward_eq
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+# planned size at NUM_MULT = 10, the floor of the multiplier schedule, as measured at RTL freeze
+cells = 60000
 
 [limits]
 ir_drop_pct = 1.5

@@ -81,3 +81,9 @@ max = 5290
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+# die outline fixed at RTL freeze: four lanes at 52% utilization side by side with 40 um channels,
+# under the top's band, about 6,170 x 3,075 um
+[[goal]]
+figure = "die_area_um2"
+max = 19000000

@@ -12,8 +12,8 @@ set site_width 0.48
 set row_height 3.78
 set sram_width 784.48
 set sram_height 191.34
-set core_width 1459.68
-set core_height 2551.50
+set core_width 1487.52
+set core_height 2615.76
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -54,4 +54,3 @@ set scan_no_chain_end {*stage1*}
 # placement, with timing repair on the worst paths only
 set place_density 0.60
 set place_repair_tns 0
-
