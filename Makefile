@@ -75,7 +75,7 @@ $(BUILD)/stamps/global_place.sha: $(BUILD)/2_floorplan.odb flow/lib/common.tcl f
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
 	$(call run_stage,$(OPENROAD) flow/lib/place.tcl,3_place)
 
-$(BUILD)/stamps/place.sha: $(BUILD)/3_1_place_gp.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/place.tcl \
+$(BUILD)/stamps/place.sha: $(BUILD)/3_1_place_gp.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/place.tcl flow/lib/estimates.tcl \
 		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) FORCE
 	$(hash_inputs)
 
@@ -130,3 +130,4 @@ include ci.mk
 include route.mk
 include final.mk
 include test.mk
+include signoff.mk
