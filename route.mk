@@ -14,7 +14,7 @@ $(TRUNK_NDR): $(LONGLIFE) ;
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
 	$(call run_stage,$(OPENROAD) flow/lib/cts.tcl,4_cts)
 
-$(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/cts.tcl \
+$(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/cts.tcl flow/lib/estimates.tcl \
 		flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl $(FLOW_SDC) $(LONGLIFE) $(TRUNK_NDR) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
 
@@ -40,5 +40,5 @@ $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sha
 	$(call run_stage,$(OPENROAD) flow/lib/eco.tcl,5_eco)
 
 $(BUILD)/stamps/eco.sha: $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/droute.tcl \
-		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
+		flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)

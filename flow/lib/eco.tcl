@@ -7,6 +7,7 @@ source flow/lib/droute.tcl
 file mkdir $build/reports
 set ::clock_tree_built 1
 load_stage $build/5_2_eco_input.odb {slow fast}
+source flow/lib/estimates.tcl
 read_spef $build/5_2_eco_input.spef
 set block [ord::get_db_block]
 

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 
 load_stage $build/3_1_place_gp.odb slow
+source flow/lib/estimates.tcl
 estimate_parasitics -placement
 
 # Repair sees the test pins free, because a net under case analysis is never buffered and
@@ -10,13 +11,13 @@ repair_design
 read_constraints
 
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns $place_repair_tns
+repair_timing -setup -skip_last_gasp -setup_margin $preroute_setup_margin -repair_tns $place_repair_tns
 remove_rebuffer_chains
 detailed_placement
 
 # second pass without new buffers, on every violating endpoint
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 100
+repair_timing -setup -skip_last_gasp -skip_buffering -setup_margin $preroute_setup_margin -repair_tns 100
 detailed_placement
 return_to_fences
 detailed_placement
