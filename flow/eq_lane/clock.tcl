@@ -46,14 +46,23 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 set pin_chain [chain_from_pin_to clk clk_repeat sg13g2_buf_16 400.0 $root_x $root_y]
 
-# Five levels split the core in y, x, y, x, y into 32 regions of 365 x 319 um, and each sink
+# Five levels split the core in y, x, y, x, y into 32 regions of 372 x 327 um, and each sink
 # (an ungated register or a clock gate) goes to the leaf of its region. A sg13g2_buf_16 drives
-# each branch, with one more midway on the first level's 638 um branches.
+# each branch, with one more midway on the first level's 654 um branches.
 set htree_levels 5
 set htree_spacing 400.0
 set ::htree_nets {}
 set leaves [htree_node clock_h [lindex $pin_chain end] $root_x $root_y [$core dx] [$core dy] $htree_levels \
     sg13g2_buf_16 $htree_spacing]
+
+# gated groups kept local to their leaf regions
+set gates {}
+foreach iterm $sinks {
+    if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    }
+}
+lappend sinks {*}[clone_clock_gates $gates $leaves]
 set counts [attach_to_leaves $sinks $leaves]
 dict for {name count} $counts {
     puts "H-tree leaf $name: $count sinks"

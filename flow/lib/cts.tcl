@@ -487,6 +487,92 @@ proc attach_to_leaves {loads leaves} {
     return $counts
 }
 
+# A clock gate's registers can spread over much of the lane (up to 1,400 um on run eq_lane 18),
+# and the tree below such a gate is deep, so the H-tree's balance padded every other group to
+# its late arrival. Each gate is copied into every leaf region that holds its registers, and
+# each copy takes that region's registers and stands at their centre, so that every gated
+# group stays local. The copies share the enable and test inputs. Returns the clock inputs of
+# the new gates, which hang on the clock net of the gate that they copy.
+proc clone_clock_gates {gates leaves} {
+    set block [ord::get_db_block]
+    set copies {}
+    set gates_copied 0
+    foreach gate $gates {
+        set output [gate_output_net $gate]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set groups [dict create]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [iterm_center $iterm] x y
+            dict lappend groups [leaf_index $x $y $leaves] [list $x $y $iterm]
+        }
+        if {[dict size $groups] < 2} {
+            continue
+        }
+        incr gates_copied
+
+        # the largest group keeps the gate
+        set order [lsort -integer -decreasing -stride 2 -index 1 \
+            [concat {*}[lmap {leaf members} $groups {list $leaf [llength $members]}]]]
+        set index 0
+        foreach {leaf count} $order {
+            set members [dict get $groups $leaf]
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double($count))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double($count))}]
+            if {$index == 0} {
+                $gate setLocation $x $y
+                incr index
+                continue
+            }
+            set name [$gate getName]_copy_$index
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            foreach iterm [$gate getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    [$copy findITerm $pin] connect $net
+                } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend copies [$copy findITerm CLK]
+            incr index
+        }
+    }
+    puts "clock gates copied into the leaf regions of their registers: $gates_copied gates, [llength $copies] copies"
+    return $copies
+}
+
+# Index of the leaf whose region holds x, y, or of the nearest one.
+proc leaf_index {x y leaves} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf leaf_net x1 y1 x2 y2
+        set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+        set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+        if {$best_distance < 0 || $dx + $dy < $best_distance} {
+            set best $index
+            set best_distance [expr {$dx + $dy}]
+        }
+        incr index
+    }
+    return $best
+}
+
 # The outputs of every clock gate, which get trees of their own.
 proc gated_clock_nets {} {
     sta::worst_slack_cmd max
@@ -708,6 +794,7 @@ proc check_clock_fanout {} {
 
 file mkdir $build/reports
 load_stage $build/3_place.odb {slow fast}
+source flow/lib/estimates.tcl
 source build/longlife/trunk_ndr.tcl
 estimate_parasitics -placement
 
@@ -727,9 +814,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns $cts_repair_tns
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $preroute_setup_margin \
+    -repair_tns $cts_repair_tns
 remove_rebuffer_chains
-repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns $cts_repair_tns
+repair_timing -setup -skip_last_gasp -skip_buffering -setup_margin $preroute_setup_margin -repair_tns $cts_repair_tns
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
