@@ -117,10 +117,30 @@ if {$stray > 0} {
 # congestion iterations over the few overflowing edges that remain, and five rounds of antenna
 # repair on the lane had not finished after half an hour.
 
-# Timing is not repaired here. Each repair move reroutes incrementally over the overflowing
-# edges, and on the lane the repair of the worst endpoint had not finished after 45 minutes.
-# Setup and hold are repaired after the tree.
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Setup repair on global-route parasitics, bounded to the worst endpoints. Each move reroutes
+# its nets incrementally and repeats the congestion iterations over the overflowing edges: on
+# a lane with an overflow of several hundred, the repair of the worst endpoint had not ended
+# after 45 minutes, so the repair runs only at a low overflow.
+set overflow [lindex [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $route_log] end]
+if {$overflow eq ""} {
+    flow_error "no total overflow in the global route's log"
+}
+if {$overflow <= $grt_repair_max_overflow} {
+    set start [clock seconds]
+    repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations $grt_repair_iterations
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts [format "setup repair on global-route parasitics: %d s, at most %d iterations" \
+        [expr {[clock seconds] - $start}] $grt_repair_iterations]
+} else {
+    puts "setup repair on global-route parasitics skipped: overflow $overflow over $grt_repair_max_overflow"
+}
 
 # reports
 check_constrained

@@ -58,3 +58,7 @@ set scan_no_chain_end {*stage1*}
 # placement, with timing repair on the worst paths only
 set place_density 0.60
 set place_repair_tns 0
+
+# global route, with a bounded setup repair below this overflow
+set grt_repair_max_overflow 100
+set grt_repair_iterations 400
