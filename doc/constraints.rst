@@ -308,3 +308,8 @@ Flow use
      - the corner of the session
 
 An SDC can be read again once the tree is built, but a port that already has an input delay with a reference pin cannot get another one, so it is read at most once after ``::clock_tree_built`` is set.
+
+Pre-route setup margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+Placement and the clock stage repair setup to 0.3 ns of slack (``preroute_setup_margin`` in flow/lib/estimates.tcl), and the SDC is unchanged. The placement estimate reads the worst endpoints better than the extraction does, because the routes of long nets run 12 to 26% longer than their Steiner trees. With the wire RC fitted to the extraction of run eq_lane 19 the worst endpoint still reads 0.84 ns better than extracted and the worst 300 read 0.22 ns better on average (record "eq_lane, placement parasitic estimates against extraction"). The margin covers that mean. A margin sized for the worst endpoint would send the repair after more than 1,600 endpoints that route with slack. Global route, the routed repair stage and sign-off repair and judge against zero.
