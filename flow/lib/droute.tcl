@@ -58,7 +58,9 @@ proc route_and_repair_antennas {prefix wires_odb} {
         # Three rounds of diodes on the global routes: after one, two lane nets at memory pins
         # (ratio 299) and one top input net (ratio 238) kept their violation. The rounds work on
         # global routes, so the detailed route still runs once.
-        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        # Without -allow_congestion the repair's reroute marks its guides congested where the
+        # global routes overflow, and the detailed router then refuses them (DRT-0352).
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
         place_filler
         detailed_route_saved $drc_report
         set violations [detailed_route_num_drvs]
