@@ -107,8 +107,10 @@ All runs together must stay under 40 seconds of Verilator time, because gate-lev
      - lock after the fourth good half period and not before, ZC_PERIOD within one tick, and ACTIVE_SLOT and SLOT_VALID for each symbol, including slot 3 once t passes the measured period and slot 0 while unlocked. Lock is lost on a short half period and once CFG_ZC_MAX ticks pass without an edge. The case's slot-1 symbol and its SNR entries match the model.
    * - test=ahb
      - base, registers only
-     - resets, every register, the tone map window, IDLE, BUSY, an INCR4 burst, wrong sizes, unaligned and unmapped addresses, writes to read-only registers and to the SNR map
-     - ID, reset values, every RW field, STATUS before and after bring-up, a write and a read in back-to-back transfers, a zero-wait OKAY for IDLE and BUSY, ERROR with nothing changed, and COMMAND reading 0
+     - resets, every register, the tone map window, IDLE, BUSY, an INCR4 burst, wrong sizes, unaligned and unmapped addresses, writes to read-only registers and to the SNR map. Then twelve tone-map writes with the map handshake settled, and twelve fabric resets, each followed by a tone-map write whose address phase is in the first hclk cycle after hresetn rises.
+     - ID, reset values, every RW field, STATUS before and after bring-up, a write and a read in back-to-back transfers, a zero-wait OKAY for IDLE and BUSY, ERROR with nothing changed, and COMMAND reading 0. Each write after a fabric reset ends with OKAY, reads back, and takes at most 5 wait states more than the slowest settled write.
+
+The bound on the first tone-map write after a fabric reset follows from the crossings section of the top chapter. The address phase is sampled at the first hclk edge after hresetn rises. The fabric reset synchronizer releases at the second edge, the map sender holds req low for the next four, and req can rise at the seventh. A settled write raises req at the edge after its address phase, so the first write may take 5 more wait states, and a sender that waits one cycle longer takes 6. The run takes its reference from its own settled writes (6 or 7 wait states at this pair of clock periods) rather than from the wait-state table, because the phase of clk at the crossing moves the count by one either way.
 
 The three-carrier symbols of test=zero_crossing are partial groups, which leave the lane maps alone, so the slot-1 symbol that follows still starts from start values.
 
@@ -168,7 +170,7 @@ Coverage of the interface chapter
    * - filter, ticks, half period, lock after four, loss on range and on a missing edge, slot formula limited to 3
      - test=zero_crossing
    * - core reset alone, fabric reset alone, first transfer after hresetn, accesses and applies carried out once or not at all
-     - test=core_reset, test=fabric_reset
+     - test=core_reset, test=fabric_reset, test=ahb (first map access after hresetn)
 
 Coverage of the design review
 -----------------------------
@@ -220,7 +222,7 @@ Not covered by the bench
 Results
 -------
 
-The bench and mutant figures below were measured on the RTL after the lane's timing rework (commit af99e5e) with ``signoff run signoff/seward_eq.toml --only bench`` and ``--only mutants -j 6``, and coverage with ``--only coverage`` on commit 84c2022, whose RTL is the same. The mutant rows marked with the ceiling case come from ``--only mutants -j 2`` on the frozen RTL (commit b1b313d) with the ceiling case in test=noise, which drew the same 30 and 20 mutants as the last whole sign-off run.
+The bench and mutant figures below were measured on the RTL after the lane's timing rework (commit af99e5e) with ``signoff run signoff/seward_eq.toml --only bench`` and ``--only mutants -j 6``, and coverage with ``--only coverage`` on commit 84c2022, whose RTL is the same. The mutant rows marked with the ceiling case come from ``--only mutants -j 2`` on the frozen RTL (commit b1b313d) with the ceiling case in test=noise, which drew the same 30 and 20 mutants as the last whole sign-off run. The rows marked with the map writes after fabric resets come from ``signoff run signoff/seward_eq.toml --only bench,mutants -j 3`` on the same RTL, with test=ahb as described under Runs, and the draw was again the same.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +251,26 @@ The bench and mutant figures below were measured on the RTL after the lane's tim
      - 17 of 20 caught (85%)
      - 14 of 20 (70%)
      - same run
+   * - bench, 12 runs, with the map writes after fabric resets
+     - pass, 17.9 s of Verilator run time
+     - 40 s
+     - 199 s with the build at three cores
+   * - mutants, all modules, with the map writes after fabric resets
+     - 26 of 30 caught (87%), 1 more proved equivalent and redrawn
+     - 26 of 30 (85%)
+     - 1,114 s at three cores
+   * - mutants, control logic, with the map writes after fabric resets
+     - 17 of 20 caught (85%)
+     - 14 of 20 (70%)
+     - same run
+   * - lane mutants (``signoff run signoff/eq_lane.toml --only mutants -j 3``), all modules, same bench
+     - 27 of 30 caught (90%)
+     - 26 of 30 (85%)
+     - 547 s at three cores
+   * - lane mutants, control logic
+     - 16 of 20 caught (80%)
+     - 14 of 20 (70%)
+     - same run
    * - line coverage
      - 98.9% (1,722 of 1,741)
      - 90%
@@ -260,7 +282,7 @@ The bench and mutant figures below were measured on the RTL after the lane's tim
 
 Mutants took 16 to 19 minutes over the runs made at four cores and 12 minutes at six, which is most of the 20 minutes that CI aims at for a landing, and coverage takes under 2 minutes more. The draw comes from the expression text, so the lane mutants move whenever the lane RTL is reworked, while the top-level ones have stayed the same over four runs.
 
-The survivors of the whole sign-off run were checked against the interface and datapath chapters. One of them, in the q rounder, is now caught by the ceiling case that test=noise runs. The other eight change nothing that the ports show, or only what the interface leaves free (a wait state, or whether a request cut off by a fabric reset is carried out), for the reasons in the table. Each was also run against all twelve runs of the current bench, on the mutated netlist of the whole sign-off run with its number given as +signoff_mutant, and passed every run, while the q rounder mutant failed test=noise.
+The survivors of the whole sign-off run were checked against the interface, top and datapath chapters. Two of them are now caught: the q rounder by the ceiling case that test=noise runs, and the settle count of the map handshake by the map writes after fabric resets in test=ahb. The other seven change nothing that the ports show, or only what the interface leaves free (whether a request cut off by a fabric reset is carried out), for the reasons in the table. Each was also run against all twelve runs of the bench, on the mutated netlist with its number given as +signoff_mutant, and passed every run, while the q rounder mutant failed test=noise and the settle mutant failed test=ahb.
 
 .. list-table::
    :header-rows: 1
@@ -271,15 +293,15 @@ The survivors of the whole sign-off run were checked against the interface and d
    * - lane_round.sv:41, bit 1 of a negative shift cleared in the lane 0 q rounder
      - Caught by test=noise. In the ceiling case the samples are exactly H d and the stored channel is one step off, so the mean error power of a group is a few 2^-10 LSB^2 and the inverse noise rises to its ceiling (ep = 31). q is then rnd(mp gm, -1), and the mutant shifts by 3 instead of 1. The lane 0 groups settle at about half the inverse noise, and their four SNR entries differ from the model's (0x6269 against 0x6E70 for group 0). The quantization noise of the samples does not prevent this, because noiseless samples of an integer signal carry none.
    * - cdc_handshake_tx.sv:41, the map handshake settles 5 hclk cycles after a fabric reset instead of 4
-     - The first map access after a fabric reset can get one more wait state. Nothing else changes, and the interface sets no bound on wait states.
+     - Caught by test=ahb. A map access as the first transfer after hresetn then gets one more wait state than the four settle cycles of the top chapter allow. The settled tone-map writes of the run take 6 or 7 wait states and the first writes after a fabric reset 11 or 12, while with the mutant they take 12 or 13, and 4 of the 12 exceed the bound of 12. Over 400 resets at other phases the correct design gave 11 or 12 and never more.
    * - eq_cdc.sv:183, bit 1 of the configuration request settle counter inverted
      - The counter then runs 0, 3, 2, 1, 4, 7, 6, 5, 8 and still settles after eight cycles, so the request leaves in the same cycle. It is equivalent, but the proof does not finish on the full design.
    * - eq_reset_sync.sv:11, second stage of the fabric reset synchronizer not reset
      - The fabric logic enters reset at the first hclk edge after hresetn falls instead of at once. A handshake request that is high then stays high up to one hclk cycle longer, and the core may still take it. The interface allows a request that reached the core to be carried out once or not at all, and it gives no time at which a request reaches the core, so the two designs cannot be told apart at the ports. Whatever the fabric logic launches at that edge is cleared again at once, and the AHB outputs and the address phase are reset straight from hresetn.
    * - eq_lane.sv:417, lane 2 ignores the DROPPED state of context 1 in idle
-     - A context becomes DROPPED only when the first carrier of the next group is in the lane, and it is freed before that group has been detected, so the detector is busy and idle is low anyway.
+     - A context becomes DROPPED only when the first carrier of the next group is in the lane, and it is freed before that group has been detected, so the detector is busy and idle is low anyway. The idle register therefore never differs, and no input sequence can show the mutant.
    * - lane_pkg.sv:202, bit 5 of the selected byte held at 1 in the leading-one search for the lane 0 inverter block shift of M_00
-     - The stuck bit changes the search only when the leading one is bit 4 of its byte, which is then reported as bit 5, so the block shift of M_00 changes only for a lead of 20 (6 to 7) or 28 (14 to 15). The alignment places the largest of the two k00 terms and the unit term at bit 30 and adds two terms below 2^31 each, all of them positive, so M_00 has a lead of 30 to 32 whenever block00 loads it. A probe on the twelve runs saw only leads of 30 (2,003 loads in lane 0) and 31 (36 loads). It is equivalent, but the proof does not finish on the full design.
+     - The stuck bit changes the search only when the leading one is bit 4 of its byte, which is then reported as bit 5, so the block shift of M_00 changes only for a lead of 20 (6 to 7) or 28 (14 to 15). The alignment places the largest of the two k00 terms and the unit term at bit 30 and adds two terms below 2^31 each, all of them positive, so M_00 has a lead of 30 to 32 whenever block00 loads it. This holds for the start values as well as for tracked groups, so no input at the lane's ports or the top's can give a lead of 20 or 28. A probe on the twelve runs saw only leads of 30 (2,003 loads in lane 0) and 31 (36 loads). It is equivalent, but the proof does not finish on the full design.
    * - ingress.sv:317, car_order and car_mu_n loaded in every cycle (two mutants)
      - The fields then also change in the gaps between carriers, but the lane writes them into an entry only with car_valid and the detector takes the arriving MU_N only with arrive_valid. In that cycle they hold the same value as before, so no gap pattern shows the change.
    * - lane_detector.sv:647, w_first never reset

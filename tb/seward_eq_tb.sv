@@ -1708,6 +1708,9 @@ module seward_eq_tb;
         logic [31:0] masks[5];
         logic [31:0] resets[5];
         logic [15:0] unmapped[12];
+        int slowest;
+        int fastest_first;
+        int slowest_first;
         watchdog_limit = 40000;
         load_case("base");
         wait_hclk(3);
@@ -1832,6 +1835,45 @@ module seward_eq_tb;
         // apply completes and COMMAND reads 0
         apply("APPLY");
         expect_read(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND after APPLY");
+
+        // settled tone-map writes, the slowest of them the reference below
+        slowest = 0;
+        for (int trial = 0; trial < 12; trial++) begin
+            requests[0] = request(1'b1, tone_address(1, 200 + trial, 0), 32'h5E77_0000 + 32'(trial));
+            ahb_sequence(1);
+            if (result_error[0] || result_aborted[0])
+                fail($sformatf("tone-map write %0d with the map handshake settled ended with ERROR", trial));
+            if (result_waits[0] > slowest)
+                slowest = result_waits[0];
+        end
+
+        // a tone-map write as the first transfer after each fabric reset
+        // Its request can leave at the seventh hclk edge after hresetn rises (two synchronizer edges, four
+        // with req held low, and the edge that raises it) instead of the edge after its address phase, so
+        // it may take 5 wait states more than a settled write and not 6.
+        fastest_first = 1000;
+        slowest_first = 0;
+        for (int trial = 0; trial < 12; trial++) begin
+            assert_fabric_reset();
+            wait_hclk(3 + trial % 5);
+            ahb_release_fabric = 1'b1;
+            requests[0] = request(1'b1, tone_address(1, 220 + trial, 1), 32'hF125_0000 + 32'(trial));
+            ahb_sequence(1);
+            if (result_error[0] || result_aborted[0] || result_waits[0] > slowest + 5)
+                fail($sformatf("tone-map write as the first transfer after fabric reset %0d: ERROR %0b after %0d wait states, settled writes take at most %0d",
+                               trial, result_error[0], result_waits[0], slowest));
+            fastest_first = result_waits[0] < fastest_first ? result_waits[0] : fastest_first;
+            slowest_first = result_waits[0] > slowest_first ? result_waits[0] : slowest_first;
+            wait_hclk(random_below(7));
+        end
+        for (int trial = 0; trial < 12; trial++) begin
+            read_ok(tone_address(1, 220 + trial, 1), value);
+            if (value != 32'hF125_0000 + 32'(trial))
+                fail($sformatf("tone map slot 1 word %0d reads %08h after its write as the first transfer", 220 + trial,
+                               value));
+        end
+        $display("tone-map write after fabric reset: %0d to %0d wait states, settled at most %0d", fastest_first,
+                 slowest_first, slowest);
     endtask
 
     initial begin
