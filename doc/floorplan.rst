@@ -21,13 +21,13 @@ The lane's core is set directly by its width and height. A margin of 4.80 um at 
    * - memory column, width x height (2 x 784.48)
      - 191.34 x 1,568.96
    * - logic between the columns, width
-     - 1,077.00
+     - 1,104.84
    * - logic above the columns, height
-     - 978.76
+     - 1,043.02
    * - core
-     - 1,459.68 x 2,551.50 (3,724,374 um2)
+     - 1,487.52 x 2,615.76 (3,890,956 um2)
    * - die
-     - 1,469.28 x 2,559.06
+     - 1,497.12 x 2,623.32
 
 The core area follows from the specification's lane utilization of 52% on the routed lane, counting standard cells and macros over the core:
 
@@ -35,7 +35,7 @@ The core area follows from the specification's lane utilization of 52% on the ro
 
 where A_cells is the placed cell area, g the growth from placement to the routed lane (clock tree, hold repair and antenna diodes, taken as 10% until a routed lane measures it) and A_macros = 4 x 784.48 x 191.34 = 600,410 um2. The shape then follows from the die. The lanes stand side by side with three 40 um channels and the band of 420 um above them, so a die of 2:1 needs 4 W + 120 = 2 (H + 420) in core terms, which with W x H = core area gives a quadratic in H.
 
-The lane RTL after the timing rework places in 1,211,961 um2 of cells (run eq_lane 13). With g = 10% this gives a core of 3.72 mm2, and the 2:1 rule then gives H = 2,553 and W = 1,456, which the flow rounds to a core of 1,459.68 x 2,551.50 um. The outline before it, 1,600 x 2,843 um, was derived from the first full-size placement (1,714,476 um2) and left the rework's lane at 39.8% utilization. The outline is derived again from the frozen RTL's routed lane: run eq_lane 18 (the frozen logic, synthesized at commit b033dde, with the H-tree clock) holds 1,421,265 um2 of cells after its repair stage on the routed database (96,671 cells), 54.3% of the present core; at 52% that gives a core of 1,487.52 x 2,615.76 um, a lane of 1,497.12 x 2,623.32 um and a die of 6,168.96 x 3,073.56 um (18.96 mm2, 2.01:1) with the 40 um channels, as scripts/die_outline.py computes. Before the repair stage it held 1,405,583 um2 (95,742 cells), which gave a die of 6,145.92 x 3,062.22 um. The flow still builds the present core. The first routed lane with the 300 um clock tree holds 1,341,087 um2 of cells before the repair stage on the routed database (93,533 cells), 52.1% of the present core. At 52% that area gives a core of 1,459.68 x 2,559.06 um, two rows taller than the present one, a lane die of 1,469.28 x 2,566.62 um and a die of 6,057.60 x 3,016.86 um (18.27 mm2, 2.01:1), as scripts/die_outline.py computes from the final stage's cell count. The repair stage adds about 1.5% of cell area in hold buffers and larger cells, which this figure does not yet include. The first estimate of 330,000 um2 of cells, and the lane of 1,040 x 1,720 um built on it, no longer hold, because the lane synthesizes to 65,773 cells without tie cells against 17,000 planned. The run records give the figures of each run.
+The lane RTL after the timing rework places in 1,211,961 um2 of cells (run eq_lane 13). With g = 10% this gives a core of 3.72 mm2, and the 2:1 rule then gives H = 2,553 and W = 1,456, which the flow rounds to a core of 1,459.68 x 2,551.50 um. The outline before it, 1,600 x 2,843 um, was derived from the first full-size placement (1,714,476 um2) and left the rework's lane at 39.8% utilization. The outline is derived again from the frozen RTL's routed lane: run eq_lane 18 (the frozen logic, synthesized at commit b033dde, with the H-tree clock) holds 1,421,265 um2 of cells after its repair stage on the routed database (96,671 cells), 54.3% of the core of 1,459.68 x 2,551.50 um that the flow built until then; at 52% that gives a core of 1,487.52 x 2,615.76 um, a lane of 1,497.12 x 2,623.32 um and a die of 6,168.96 x 3,073.56 um (18.96 mm2, 2.01:1) with the 40 um channels, as scripts/die_outline.py computes, and the flow builds this core from run eq_lane 20 on. The specification's limit on the die is 19 mm2. Before the repair stage run 18 held 1,405,583 um2 (95,742 cells), which gave a die of 6,145.92 x 3,062.22 um. The first routed lane with the 300 um clock tree holds 1,341,087 um2 of cells before the repair stage on the routed database (93,533 cells), 52.1% of that earlier core. At 52% that area gives a core of 1,459.68 x 2,559.06 um, two rows taller, a lane die of 1,469.28 x 2,566.62 um and a die of 6,057.60 x 3,016.86 um (18.27 mm2, 2.01:1), as scripts/die_outline.py computes from the final stage's cell count. The repair stage adds about 1.5% of cell area in hold buffers and larger cells, which this figure does not yet include. The first estimate of 330,000 um2 of cells, and the lane of 1,040 x 1,720 um built on it, no longer hold, because the lane synthesizes to 65,773 cells without tie cells against 17,000 planned. The run records give the figures of each run.
 
 Memory columns
 ~~~~~~~~~~~~~~
@@ -136,15 +136,15 @@ The core is four lane widths and three channels of 40 um wide, and one lane heig
    * - item
      - value
    * - lane (die of the lane's abstract)
-     - 1,469.28 x 2,559.06
+     - 1,497.12 x 2,623.32
    * - channel between lanes
      - 40
    * - band
      - 420
    * - core
-     - 5,997.12 x 2,982.42
+     - 6,108.48 x 3,043.32
    * - die
-     - 6,057.60 x 3,012.66 (2.01:1)
+     - 6,168.96 x 3,073.56 (18.96 mm2, 2.01:1)
 
 Lanes and memories
 ~~~~~~~~~~~~~~~~~~
@@ -227,13 +227,13 @@ The tree builder's leaves under a clock gate can hold registers far from their b
      - sg13g2_buf_16 at most 400 um apart, the first under the clk pin, the last at the core's centre
      - clk: the trunk below; hclk: buffers at most 400 um apart
    * - upper tree
-     - H-tree of five levels, splitting the core in y, x, y, x and y into 32 regions of 365 x 319 um; one sg13g2_buf_16 at each branch's end and one midway on the first level's 638 um branches
+     - H-tree of five levels, splitting the core in y, x, y, x and y into 32 regions of 372 x 327 um; one sg13g2_buf_16 at each branch's end and one midway on the first level's 654 um branches
      - root buffer 20 um under the clk pin, a branch buffer at the foot of the band midway between lanes 0 and 1 and between lanes 2 and 3, and a drop buffer above each lane's clk pin
    * - trunk, rule trunk_2w2s on Metal4 and Metal5
      - the pin's chain and every net of the H-tree, the leaves' nets included
      - the nets of the trunk above
    * - below the upper tree
-     - the tree builder's local trees on each leaf's register net and each gated net; a local sg13g2_buf_8 for each cluster of registers and gates over 200 um from their buffer; then the groups' balance
+     - a copy of each clock gate in every leaf region that holds its registers, standing at their centre; the tree builder's local trees on each leaf's register net and each gated net; a local sg13g2_buf_8 for each cluster of registers and gates over 200 um from their buffer; then the groups' balance
      - the tree builder's tree on the band's net, hclk and every gated net
    * - memories, about 0.8 ns ahead of their registers
      - each on its own chain of sg13g2_buf_16 at most 600 um apart from the tree net that brings it nearest to 0.8 ns
