@@ -107,10 +107,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 
-# Groups balanced: a leaf's or a gate's registers within half a buffer of the target. The
-# loads of nets over the fanout limit are shared out first, as that adds a level.
+# The loads of nets over the fanout limit are shared out, as that adds a level. With each gate
+# copied into the leaf regions of its registers, the groups are no longer padded to one mean
+# arrival: on run eq_lane 20's placement the balance put 883 sg13g2_buf_16 and 96 more
+# buffers into the tree for a clock-stage TNS of -11.86 ns, and the same run without it
+# (run eq_lane 20b) reached -3.92 ns with 45,000 um2 less cell area and the same hold slack.
+# Hold repair pads only where a path needs it. balance_clock_groups stays in cts.tcl.
 split_clock_loads sg13g2_buf_8
-balance_clock_groups $register_nets sg13g2_buf_16 0.07
 
 # Early memory clocks. A chain at the tree's spacing is as slow as the tree it bypasses and
 # came at most 0.64 ns ahead, so the chain takes longer steps with the largest buffer.

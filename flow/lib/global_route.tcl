@@ -134,7 +134,8 @@ if {$overflow <= $grt_repair_max_overflow} {
     repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations $grt_repair_iterations
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+        -congestion_report_file $build/reports/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
     puts [format "setup repair on global-route parasitics: %d s, at most %d iterations" \
         [expr {[clock seconds] - $start}] $grt_repair_iterations]
