@@ -422,9 +422,45 @@ Each run that decided something has a record in this folder. Timing figures are 
      - not run
      - not run
      - 1,399,721
+   * - eq_lane 21, clock tree, gate copies, no group balance
+     - "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"
+     - clock tree
+     - -0.389
+     - -3.92
+     - +0.047
+     - not run
+     - not run
+     - 1,354,715
+   * - eq_lane 21, global route and bounded setup repair
+     - "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"
+     - global route
+     - -2.175 before, -0.693 after the repair
+     - -177.5 before, -65.1 after
+     - -0.088
+     - 49
+     - not run
+     - not measured
+   * - eq_lane 21, routed, repair stage, final
+     - "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"
+     - repair on the routed database, final, whole sign-off run
+     - -0.893 (flow); sign-off -1.530
+     - -43.3 (flow); sign-off -132.4
+     - +0.026 slow, -0.062 fast (flow); sign-off -0.030
+     - 49
+     - 0 markers; 4 antenna nets; sign-off DRC and LVS pass
+     - 1,367,446
+   * - seward_eq 11, on the views of eq_lane 21, final
+     - "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"
+     - repair on the routed database, final, sign-off
+     - -0.096 (flow); sign-off -0.078 (scan_out[9])
+     - -0.10 (flow)
+     - +0.124 slow, +0.047 fast (flow)
+     - not measured
+     - 0 markers; 1 antenna net
+     - 562,390
 
 signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and holds the figures of the lane's whole run on run eq_lane 18 repaired with the trunk fix. The top's row comes from `signoff run signoff/seward_eq.toml --record` on run seward_eq 10.
 
-Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9) and "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers).
+Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates) and "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11).
 
-The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 18 with its H-tree after the repair stage of commit 5493a90, and seward_eq_route.png the routed top of run seward_eq 10 after its repair stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
+The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 21 with its H-tree after its repair stage, and seward_eq_route.png the routed top of run seward_eq 11 after its repair stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
