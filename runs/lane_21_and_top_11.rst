@@ -148,6 +148,11 @@ Top run 11
      - 1
      - 1 (u_tone_map.u_tone_map_low.rdata[55], ratio 281.6)
 
-The top's whole sign-off run had not ended when this record was written; the checks that had
-ended are those above, and grid, parasitics, bench, corners, equiv, crossings, macros,
-constrained, clocks, exceptions, sdc, coverage, gatesim, power, routing, rtl and ir passed.
+The top's whole sign-off run (``signoff run signoff/seward_eq.toml -j 8`` on run seward_eq 11)
+says SIGNOFF FAIL on its record check alone, since the figures moved from runs/signoff.csv (die
+18.98 against 18.25 mm2, power 205.3 against 272.9 mW, setup -0.078 against -0.373 ns); slack,
+electrical, antenna and levels are open (levels reads the lane's FAIL). 25 checks pass, among them
+goals (the die of 18.98 mm2 within the specification's 19 mm2), DRC (main rules, the lanes as black
+boxes), LVS, IR drop, gatesim, clocks and rtl. The top's trunk report fails with 14 items: 7 on
+clock_branch_0_net, 2 on clock_branch_2_net and 5 on net28046 and net28047, repair buffers in the
+trunk. Neither run was repeated with --record.

@@ -10,16 +10,16 @@ The specification is in `doc/` (reStructuredText, starting at `doc/specification
 
 ## Status
 
-The design is not signed off. Both levels were rebuilt from committed files on the new outline and routed, repaired on the routed database, extracted and streamed to GDS: run eq_lane 21 by the flow of commit 212274e from the synthesis of the frozen RTL (commit 0bcf6e2), and run seward_eq 11 by the same flow on run 21's views (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"). `signoff run` ran whole on run eq_lane 21 and says SIGNOFF FAIL: rtl and clocks now pass, so their pending rows were removed in the same commit as this text, and record fails because the figures moved from those of runs/signoff.csv (run eq_lane 18); slack, electrical and antenna are open. The top's whole sign-off run on run seward_eq 11 had not ended when this text was written; the checks it had ended are listed below. runs/signoff.csv still holds the rows of run eq_lane 18 and run seward_eq 10. The RTL is frozen at commit b1b313d (specification, "RTL freeze"). Timing is not closed at either level.
+The design is not signed off. Both levels were rebuilt from committed files on the new outline and routed, repaired on the routed database, extracted and streamed to GDS: run eq_lane 21 by the flow of commit 212274e from the synthesis of the frozen RTL (commit 0bcf6e2), and run seward_eq 11 by the same flow on run 21's views (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"). `signoff run` ran whole on run eq_lane 21 and says SIGNOFF FAIL: rtl and clocks now pass, so their pending rows were removed in the same commit as this text, and record fails because the figures moved from those of runs/signoff.csv (run eq_lane 18); slack, electrical and antenna are open. The top's whole run on run seward_eq 11 says SIGNOFF FAIL on its record check alone (the figures moved from runs/signoff.csv), with slack, electrical, antenna and levels open; goals pass (die 18.98 mm2 within 19 mm2). runs/signoff.csv still holds the rows of run eq_lane 18 and run seward_eq 10. The RTL is frozen at commit b1b313d (specification, "RTL freeze"). Timing is not closed at either level.
 
-Closed: the RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. Top mutants 26 of 30 (control 17 of 20), lane 27 of 30. Both levels route with no marker from the router and no net that the extraction misses. On run eq_lane 21 the lane's whole run passes design, size, structure, placement, bench, grid, crossings, macros, equivalence, coverage, parasitics, corners, exceptions, constraints, sdc, mutants, routing, IR drop, LVS and DRC, and the rtl and clocks checks pass every item of their own. On run seward_eq 11 the top passes size, design, structure, grid, placement, parasitics, bench, corners, equivalence, crossings, macros, constraints, clocks, exceptions, sdc, coverage, gatesim, power, routing, rtl and IR drop. `make flat-timing` judges each port against the top's own registers (on run seward_eq 10: output hold +0.362 ns slow and +0.110 ns fast). CI counts its steps from their exit statuses and runs coverage at the top.
+Closed: the RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. Top mutants 26 of 30 (control 17 of 20), lane 27 of 30. Both levels route with no marker from the router and no net that the extraction misses. On run eq_lane 21 the lane's whole run passes design, size, structure, placement, bench, grid, crossings, macros, equivalence, coverage, parasitics, corners, exceptions, constraints, sdc, mutants, routing, IR drop, LVS and DRC, and the rtl and clocks checks pass every item of their own. On run seward_eq 11 the top passes 25 checks, among them goals, DRC (main rules, the lanes as black boxes), LVS, IR drop, gatesim, clocks, rtl, equivalence, bench and coverage. `make flat-timing` judges each port against the top's own registers (on run seward_eq 10: output hold +0.362 ns slow and +0.110 ns fast). CI counts its steps from their exit statuses and runs coverage at the top.
 
 Open:
 
 - Lane setup (run eq_lane 21, sign-off): -1.530 ns at the slow corner, 450 endpoints, TNS -132.4 ns (run 18: -2.961 ns, 957 endpoints, -539.7 ns); the flow's final stage reads -0.893 ns. The worst path runs from u_inverter.hold_valid_reg to a copy of a clock gate through seven sg13g2_buf_1 that the repair stage strung along the enable of the copied gate, one at 0.35 pF and 2.2 ns of slew. The repair stage now leaves sg13g2_buf_1 out of its repairs (flow/lib/eco.tcl); that change has not finished a whole run. Hold -0.030 ns at the fast corner on one memory data input. The multiplier paths into u_pool and the schedule's fan-out (u_schedule.tail_at) are the next class, not yet changed in the RTL.
 - Lane electrical (run 21): 233 pins over the transition limit at the slow corner (worst 2.286 ns on the same buffer chain), 51 at the typical and 22 at the fast corner, one output at 348 fF. Four antenna nets on memory inputs (ratios 209 to 296 against 200).
 - Lane clock: the gates are copied into each H-tree leaf region of their registers and the groups are no longer padded; register clock arrival at the slow corner is 1.457 to 3.050 ns, mean 2.442 ns (run 18: 2.390 to 3.626 ns, mean 3.212 ns). The aim of about 2 ns of insertion is not met.
-- Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 21 with 36 short pieces (0.6 to 15.7 um) on Metal2 and Metal3 away from the pins of H-tree nets, and global route took the trunk rule off one net (GRT-0273). Not yet run on run seward_eq 11.
+- Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 21 with 36 short pieces (0.6 to 15.7 um) on Metal2 and Metal3 away from the pins of H-tree nets, and global route took the trunk rule off one net (GRT-0273); on run seward_eq 11 it fails with 14 items on clock_branch_0_net, clock_branch_2_net and two repair buffers' nets in the trunk.
 - Top (run seward_eq 11, sign-off): setup -0.078 ns from u_lane3/scan_out[0] to scan_out[9] in functional mode (1 of 197 outputs; run 10: -0.373 ns); the path from u_lane0/llr_valid into u_merge now passes. 22 pins over the transition limit at the slow corner (worst 1.328 ns), one antenna net (ratio 281.6). The levels check stays open until the lane's whole run says PASS or OPEN.
 - Flat timing on run seward_eq 10: setup -2.285 ns (inside the lane), scan_out[9] -0.256 ns, and hold misses of -0.040 ns (scan_in[3] into u_lane1) and -0.033 ns (u_ingress.car_data[45] into u_lane2) at the lane boundary in both modes, which suggest that the lane's timing view is optimistic for hold at its inputs. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels. Not yet run on runs 21 and 11.
 - Extra DRC rules at the top are left out there (`[decks] extra_rules = false`); each lane runs them in its own sign-off.
