@@ -156,3 +156,19 @@ goals (the die of 18.98 mm2 within the specification's 19 mm2), DRC (main rules,
 boxes), LVS, IR drop, gatesim, clocks and rtl. The top's trunk report fails with 14 items: 7 on
 clock_branch_0_net, 2 on clock_branch_2_net and 5 on net28046 and net28047, repair buffers in the
 trunk. Neither run was repeated with --record.
+
+Flat timing
+-----------
+
+``make flat-timing`` on runs seward_eq 11 and eq_lane 21 (both final netlists and SPEF files)
+exits non-zero, as it must on a miss::
+
+   flat func slow: setup -0.863 ns (TNS -145.805 ns), hold 0.064 ns, pins without parasitics 0
+   flat func fast: setup 2.601 ns (TNS 0.000 ns), hold -0.027 ns, pins without parasitics 0
+   flat shift slow: setup 6.321 ns (TNS 0.000 ns), hold 0.110 ns, pins without parasitics 0
+   flat shift fast: setup 7.356 ns (TNS 0.000 ns), hold 0.032 ns, pins without parasitics 0
+
+The setup miss is the lane's own worst path (u_lane0/u_inverter.hold_valid_reg to a copy of
+u_a_gate), and the fast hold miss the lane's memory input u_maps.u_inverse.u_macro/A_DIN[52]. The
+lane-boundary hold misses of run seward_eq 10 (-0.040 and -0.033 ns) are gone; scan_out[9] has
++0.070 ns of output setup flat, against -0.078 ns at the top's sign-off through the lane views.

@@ -12,7 +12,7 @@ The specification is in `doc/` (reStructuredText, starting at `doc/specification
 
 The design is not signed off. Both levels were rebuilt from committed files on the new outline and routed, repaired on the routed database, extracted and streamed to GDS: run eq_lane 21 by the flow of commit 212274e from the synthesis of the frozen RTL (commit 0bcf6e2), and run seward_eq 11 by the same flow on run 21's views (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"). `signoff run` ran whole on run eq_lane 21 and says SIGNOFF FAIL: rtl and clocks now pass, so their pending rows were removed in the same commit as this text, and record fails because the figures moved from those of runs/signoff.csv (run eq_lane 18); slack, electrical and antenna are open. The top's whole run on run seward_eq 11 says SIGNOFF FAIL on its record check alone (the figures moved from runs/signoff.csv), with slack, electrical, antenna and levels open; goals pass (die 18.98 mm2 within 19 mm2). runs/signoff.csv still holds the rows of run eq_lane 18 and run seward_eq 10. The RTL is frozen at commit b1b313d (specification, "RTL freeze"). Timing is not closed at either level.
 
-Closed: the RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. Top mutants 26 of 30 (control 17 of 20), lane 27 of 30. Both levels route with no marker from the router and no net that the extraction misses. On run eq_lane 21 the lane's whole run passes design, size, structure, placement, bench, grid, crossings, macros, equivalence, coverage, parasitics, corners, exceptions, constraints, sdc, mutants, routing, IR drop, LVS and DRC, and the rtl and clocks checks pass every item of their own. On run seward_eq 11 the top passes 25 checks, among them goals, DRC (main rules, the lanes as black boxes), LVS, IR drop, gatesim, clocks, rtl, equivalence, bench and coverage. `make flat-timing` judges each port against the top's own registers (on run seward_eq 10: output hold +0.362 ns slow and +0.110 ns fast). CI counts its steps from their exit statuses and runs coverage at the top.
+Closed: the RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. Top mutants 26 of 30 (control 17 of 20), lane 27 of 30. Both levels route with no marker from the router and no net that the extraction misses. On run eq_lane 21 the lane's whole run passes design, size, structure, placement, bench, grid, crossings, macros, equivalence, coverage, parasitics, corners, exceptions, constraints, sdc, mutants, routing, IR drop, LVS and DRC, and the rtl and clocks checks pass every item of their own. On run seward_eq 11 the top passes 25 checks, among them goals, DRC (main rules, the lanes as black boxes), LVS, IR drop, gatesim, clocks, rtl, equivalence, bench and coverage. `make flat-timing` judges each port against the top's own registers (on run seward_eq 11: output hold +0.370 ns slow and +0.108 ns fast). CI counts its steps from their exit statuses and runs coverage at the top.
 
 Open:
 
@@ -21,7 +21,7 @@ Open:
 - Lane clock: the gates are copied into each H-tree leaf region of their registers and the groups are no longer padded; register clock arrival at the slow corner is 1.457 to 3.050 ns, mean 2.442 ns (run 18: 2.390 to 3.626 ns, mean 3.212 ns). The aim of about 2 ns of insertion is not met.
 - Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 21 with 36 short pieces (0.6 to 15.7 um) on Metal2 and Metal3 away from the pins of H-tree nets, and global route took the trunk rule off one net (GRT-0273); on run seward_eq 11 it fails with 14 items on clock_branch_0_net, clock_branch_2_net and two repair buffers' nets in the trunk.
 - Top (run seward_eq 11, sign-off): setup -0.078 ns from u_lane3/scan_out[0] to scan_out[9] in functional mode (1 of 197 outputs; run 10: -0.373 ns); the path from u_lane0/llr_valid into u_merge now passes. 22 pins over the transition limit at the slow corner (worst 1.328 ns), one antenna net (ratio 281.6). The levels check stays open until the lane's whole run says PASS or OPEN.
-- Flat timing on run seward_eq 10: setup -2.285 ns (inside the lane), scan_out[9] -0.256 ns, and hold misses of -0.040 ns (scan_in[3] into u_lane1) and -0.033 ns (u_ingress.car_data[45] into u_lane2) at the lane boundary in both modes, which suggest that the lane's timing view is optimistic for hold at its inputs. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels. Not yet run on runs 21 and 11.
+- Flat timing (`make flat-timing` on runs seward_eq 11 and eq_lane 21): setup -0.863 ns at the slow corner (the lane's own worst path) and hold -0.027 ns at the fast corner (the lane's memory input A_DIN[52]); shift passes. Run seward_eq 10's lane-boundary hold misses (-0.040 and -0.033 ns) no longer appear. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
 - Extra DRC rules at the top are left out there (`[decks] extra_rules = false`); each lane runs them in its own sign-off.
 - The lane is much larger than planned: 65,778 logic cells synthesized against the locked plan of 60,000 (the size check passes). The die is 6,168.96 x 3,073.56 um (18.96 mm2).
 - Hand-off views (`make handoff`) and release 1.0 are not built.
@@ -66,7 +66,7 @@ Run eq_lane 18 (records "Lane H-tree and second full pass", "Repair stage on run
 make ci
 ```
 
-It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 212274e, in a fresh clone with an empty HOME, passed in 692 s ("ci: 8 passed, 0 failed"); the commits after it change the repair stage, the pending list, records and documents, none of which CI runs. Stages whose inputs have not changed are not rerun.
+It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 3f5d1ea, in a fresh clone with an empty HOME, passed in 692 s ("ci: 8 passed, 0 failed"); the commits after it change the pending list, records and documents only. Stages whose inputs have not changed are not rerun.
 
 The flow builds each level in stages under `build/`, which should be a link to a folder outside the checkout: `make LEVEL=eq_lane place`, then `cts`, `global-route`, `route`, `eco` (repair on the routed database), `final` (database, netlists, extracted SPEF and reports) and `gds`, and the same for `LEVEL=seward_eq`, which first writes the lane's views from the lane's final database, one corner a session. Own checks: `make check-floorplan`, `make scan-flush NETLIST=...` (every scan chain of a gate netlist shifted in Verilator), `make xprop` (the RTL through reset in Icarus, no unknown control output), `make check-longlife` (the long-life set-up in force in each mode and corner), `make clock-report` (insertion delay and skew of each level's registers), `make flat-timing` (the top with its four lanes in OpenSTA, both modes and both corners), `make band-drc LEVEL=seward_eq` (the kit's DRC deck on the top's own layout with the lanes left empty, after `make band-gds`), `scripts/trunk_report.py` (trunk nets on Metal4 and Metal5 at twice the width and spacing) and `scripts/die_outline.py` (the lane and die outline that the routed lane's cell area gives at 52%). `make signoff` rebuilds both levels to GDS, runs `signoff run` at both levels and the own checks, and writes build/signoff/summary.txt.
 
