@@ -131,3 +131,4 @@ include route.mk
 include final.mk
 include test.mk
 include signoff.mk
+include handoff.mk

@@ -295,6 +295,20 @@ def check_pin_order(block, tcl_list, die, micron):
         if place:
             check(abs(place[0] - middle) < 20.0, f"{name} lies {place[0] - middle:.1f} um from the centre")
 
+    rows = tcl_list("pin_rows")
+    check(len(rows) % 3 == 0 and rows, "the pin-order file gives no edge and layer for its rows")
+    for group, side, layer in zip(rows[0::3], rows[1::3], rows[2::3]):
+        misplaced = []
+        for name in tcl_list(group):
+            bterm = block.findBTerm(name)
+            if bterm is None:
+                continue
+            layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+            sides = pin_side(bterm, die, micron)
+            if sides != {side} or layers != {layer}:
+                misplaced.append(f"{name} on {','.join(sorted(sides)) or 'no edge'} in {','.join(sorted(layers)) or 'no layer'}")
+        check(not misplaced, f"{len(misplaced)} pins of {group} off the {side} edge or {layer}: {', '.join(misplaced[:6])}")
+
 
 def check_layers(block, value, target):
     supply = target["supply_layer"]

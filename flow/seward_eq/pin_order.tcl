@@ -18,3 +18,11 @@ set west_pins [concat \
     hclk hresetn ahb_sel [bus ahb_addr 0 15] [bus ahb_trans 0 1] ahb_write \
     [bus ahb_size 0 2] [bus ahb_burst 0 2] [bus ahb_prot 0 3] ahb_ready ahb_readyout ahb_resp \
     [bus ahb_wdata 0 31] [bus ahb_rdata 0 31]]
+
+# edge and layer of each ordered row
+set pin_rows {
+    fft_pins    north Metal4
+    centre_pins north Metal4
+    llr_pins    north Metal4
+    west_pins   west  Metal3
+}
