@@ -19,7 +19,9 @@ set_case_analysis 1 [get_ports hresetn]
 source build/longlife/longlife.sdc
 
 # port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -128,7 +128,7 @@ Top
 Outline
 ~~~~~~~
 
-The core is four lane widths and three channels of 40 um wide, and one lane height plus the band of 420 um high. Margins of 30.24 um at the sides and 15.12 um at the top and bottom take the die to its edge.
+The core is four lane widths and three channels of 40 um wide, and one lane height plus the band of 420 um high, rounded up to whole rows. Margins of 30.24 um at the sides and 15.12 um at the top and bottom take the die to its edge.
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +139,14 @@ The core is four lane widths and three channels of 40 um wide, and one lane heig
      - 1,497.12 x 2,623.32
    * - channel between lanes
      - 40
-   * - band
-     - 420
+   * - band, 420 rounded up to whole rows
+     - 423.36
    * - core
-     - 6,108.48 x 3,043.32
+     - 6,108.48 x 3,046.68
    * - die
-     - 6,168.96 x 3,073.56 (18.96 mm2, 2.01:1)
+     - 6,168.96 x 3,076.92 (18.98 mm2, 2.00:1)
+
+scripts/die_outline.py leaves out the rounding to rows and gives a die 3.36 um lower (6,168.96 x 3,073.56 um, 18.96 mm2). Sign-off measures 18.98 mm2 on run seward_eq 11.
 
 Lanes and memories
 ~~~~~~~~~~~~~~~~~~
@@ -163,16 +165,16 @@ flow/seward_eq/pin_order.tcl holds the order of the north and west pins. The flo
      - edge and span
      - order
    * - fft_data[0] to [47], fft_index[0] to [10], fft_valid, fft_ready
-     - north, ending 20 um west of the centre (2,951.04 to 3,008.64)
+     - north, ending 20 um west of the centre (3,006.72 to 3,064.32)
      - west to east, as listed (fft_data bit 0 is bit 0 of rx0 I)
    * - clk, rst_n
      - north, 2.4 um either side of the centre
      -
    * - llr_first, llr_valid, llr_ready, llr_data[0] to [143]
-     - north, starting 20 um east of the centre (3,048.96 to 3,189.12)
+     - north, starting 20 um east of the centre (3,104.64 to 3,244.80)
      - west to east, as listed (llr_data bit 0 is bit 0 of LLR 0 of stream 0)
    * - scan_in, scan_out, scan_en, test_mode, zc_in, hclk, hresetn, ahb_*
-     - west, starting 20 um above the bottom of the band (2,597.70 to 2,709.42)
+     - west, starting 20 um above the bottom of the band, taken as 420 um below the core's north edge (2,661.96 to 2,773.68)
      - south to north, as listed in the pin-order file
 
 Power grid
@@ -192,7 +194,7 @@ Power grid
    * - TopMetal1
      - straps over the band, and one VDD and one VSS strap down each lane channel
      - 4.0
-     - 75.465 per net (a twentieth of the lane pitch), VDD and VSS 20 apart
+     - 76.855 per net (a twentieth of the lane pitch), VDD and VSS 20 apart
    * - Metal5
      - straps across each memory, on its Metal4 supply pins
      - 2.0
@@ -202,7 +204,7 @@ Power grid
      - 16.0
      - 80 per net
 
-The lanes block TopMetal1, so the band's grid is joined to the TopMetal2 straps over the lanes only by the TopMetal1 straps in the three lane channels. The flow therefore derives the TopMetal1 pitch from the lane pitch (1,509.28 um), as the nearest whole fraction of it to 75.6 um, and sets the offset so that a VDD and a VSS strap stand about 8 um clear of the lanes in the middle of every channel. It stops if a channel misses either strap. With a pitch that does not divide the lane pitch, a channel can receive a strap of one net only, and the other net's band grid, with the VSS! pins of the top's memories, is then joined to the rest of the grid only through the die edge, which the grid check reports as unconnected (PSM-0069).
+The lanes block TopMetal1, so the band's grid is joined to the TopMetal2 straps over the lanes only by the TopMetal1 straps in the three lane channels. The flow therefore derives the TopMetal1 pitch from the lane pitch (1,537.12 um), as the nearest whole fraction of it to 75.6 um, and sets the offset so that a VDD and a VSS strap stand about 8 um clear of the lanes in the middle of every channel. It stops if a channel misses either strap. With a pitch that does not divide the lane pitch, a channel can receive a strap of one net only, and the other net's band grid, with the VSS! pins of the top's memories, is then joined to the rest of the grid only through the die edge, which the grid check reports as unconnected (PSM-0069).
 
 The die is fed at the west and east ends of the TopMetal2 straps, so the band's worst static drop lies at the centre of the die, about 3 mm from either end. With straps of 8 um it was 0.530% of VDD (whole sign-off run on the repaired top), against the specification's 0.5%, and the average drop was already 0.33%, which the straps' length accounts for. The straps are therefore 16 um wide.
 
@@ -213,9 +215,11 @@ The top builds its tree with clock_tree_synthesis from sg13g2_buf_4, sg13g2_buf_
 
 Left to build the lane's whole tree, the tree builder gave the ungated registers a tree of their own and the clock gates another and balanced them by delay buffers. After routing, the registers' clock arrivals spread from 1.85 to 3.18 ns at the slow corner, and the worst setup path lost 1.27 ns between a late ungated register and an early gated one (record "Lane clock tree at 300 um" and the first routed pass). In the H-tree every leaf lies the same number of sg13g2_buf_16 and the same length of wire from the root, and registers near each other share the path down to their leaf, which the pessimism removal of the long-life derates gives back.
 
-At each of the lane's 32 leaves the ungated registers hang on a buffer of their own and the clock gates on buffers of at most 8 gates each, placed at their gates' centre. After the tree each group of registers, a leaf's ungated ones or a gate's, is brought to one mean arrival by sg13g2_buf_16 in series in front of its leaf's register buffer or its gate: only delay is added, towards the latest group's mean, leaving out the latest groups that hold 5% of the registers, in two rounds. Without this step the gated groups came 0.2 to 0.8 ns after the ungated registers, since a gate and its own tree sit below the leaf's tree.
+A clock gate's registers can spread over much of the lane (up to 1,400 um on run eq_lane 18). Each gate is therefore copied into every leaf region that holds its registers, and each copy takes that region's registers and stands at their centre, so that every gated group stays local. The copies share the gate's enable and test inputs. At each of the lane's 32 leaves the ungated registers then hang on a buffer of their own and the clock gates on buffers of at most 8 gates each, placed at their gates' centre.
 
-The tree builder's leaves under a clock gate can hold registers far from their buffer, where a gate's registers lie in a few places across the lane: on the routed lane of run eq_lane 18, 120 clock nets had a register over 200 um from their driver, up to 1,334 um, and 29 register clock pins broke the 150 ps clock transition limit at the typical corner at sign-off. Before the balance, the lane's clock stage therefore gathers the registers and gates over 200 um from their buffer in clusters of at most 8 within 100 um and hangs each cluster on a sg13g2_buf_8 of its own at its centre, driven by the net that drives the leaf's buffer, so that the cluster keeps its depth in the tree and the long wire ends on a buffer's input (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane").
+The groups are not padded to one mean arrival. Up to run eq_lane 20 each group, a leaf's ungated registers or a gate's, was brought to the latest group's mean by sg13g2_buf_16 in series. With the gates copied, that balance put 883 sg13g2_buf_16 and 96 more buffers into the tree, and run eq_lane 20b without it reached a clock-stage TNS of -3.92 ns against -11.86 ns with 45,000 um2 less cell area and the same hold slack. Hold repair now adds delay only where a path needs it. On run eq_lane 21 the register clock arrival at the slow corner spreads from 1.457 to 3.050 ns (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline").
+
+The tree builder's leaves under a clock gate can hold registers far from their buffer, where a gate's registers lie in a few places across the lane: on the routed lane of run eq_lane 18, 120 clock nets had a register over 200 um from their driver, up to 1,334 um, and 29 register clock pins broke the 150 ps clock transition limit at the typical corner at sign-off. After the local trees, the lane's clock stage therefore gathers the registers and gates over 200 um from their buffer in clusters of at most 8 within 100 um and hangs each cluster on a sg13g2_buf_8 of its own at its centre, driven by the net that drives the leaf's buffer, so that the cluster keeps its depth in the tree and the long wire ends on a buffer's input (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane").
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +237,7 @@ The tree builder's leaves under a clock gate can hold registers far from their b
      - the pin's chain and every net of the H-tree, the leaves' nets included
      - the nets of the trunk above
    * - below the upper tree
-     - a copy of each clock gate in every leaf region that holds its registers, standing at their centre; the tree builder's local trees on each leaf's register net and each gated net; a local sg13g2_buf_8 for each cluster of registers and gates over 200 um from their buffer; then the groups' balance
+     - a copy of each clock gate in every leaf region that holds its registers, standing at their centre; the tree builder's local trees on each leaf's register net and each gated net; a local sg13g2_buf_8 for each cluster of registers and gates over 200 um from their buffer; no balance of the groups
      - the tree builder's tree on the band's net, hclk and every gated net
    * - memories, about 0.8 ns ahead of their registers
      - each on its own chain of sg13g2_buf_16 at most 600 um apart from the tree net that brings it nearest to 0.8 ns

@@ -1,61 +1,311 @@
 Integration notes
 =================
 
-Seward-EQ is delivered as one hard block, seward_eq, that contains four placed copies of the hardened lane eq_lane. This chapter is for the chip integrator: what is handed over, how the block is clocked, reset, powered and tested, and what the surrounding logic must guarantee.
+Seward-EQ is delivered as one hard block, seward_eq, which contains four placed copies of the hardened lane eq_lane (u_lane0 to u_lane3, west to east). The chip sees one macro with a single supply domain (VDD and VSS), two clocks, two resets, the FFT and LLR links on the north edge and the AHB-Lite slave, zero-crossing and test pins on the west edge. The block is not signed off. The open items are listed under Known limits, and every figure in this chapter names the run that produced it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout of the repository and the installed tools.
+``make handoff`` builds the views of both levels into build/handoff/eq_lane/ and build/handoff/seward_eq/ from each level's final database, after it has made sure that the GDS and the views of both levels are up to date. The lane is built first, because the top is laid out and extracted against the lane's views.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - seward_eq
-     - eq_lane
+     - file (per level)
+     - made by
    * - layout
-     - GDS
-     - GDS
+     - LEVEL.gds
+     - ``make gds``, KLayout's def2stream from the final DEF, with the standard cells and the kit's memory merged in. The block's GDS also merges in the lane's GDS, so it holds the whole block.
    * - abstract
-     - LEF
-     - LEF
-   * - timing
-     - Liberty at the slow, typical and fast corners, each written in a session with that corner alone
-     - the same
+     - LEVEL.lef
+     - ``make views``, write_abstract_lef in the slow-corner session
+   * - timing model
+     - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - ``make views``, write_timing_model on the final database with its extracted parasitics, one OpenROAD session per corner, in functional mode
    * - netlist
-     - Verilog of the final layout, with scan
-     - the same
+     - LEVEL.v, LEVEL_pg.v
+     - ``make final``, write_verilog without and with supply pins (scan chains included)
    * - parasitics
-     - SPEF per corner
-     - SPEF per corner
+     - LEVEL.spef
+     - ``make final``, one extraction per level with the platform's rcx_patterns.rules
    * - constraints
-     - SDC for the func and shift modes
-     - the same, with the lane budgets
+     - LEVEL_MODE_CORNER.sdc, for func and shift at slow, typ and fast
+     - flow/lib/handoff_sdc.tcl, write_sdc after the mode's SDC is read on the final database with its SPEF, one mode and corner per session
+   * - long-life set-up
+     - longlife.rst
+     - scripts/handoff.py, from the written SDC files and the specification's limits
+   * - manifest
+     - manifest.tsv
+     - scripts/handoff.py
 
-The SDC of each mode sources the long-life set-up that the build writes from the installed kit (the constraints chapter). A chip that takes the block's Liberty must apply the same derates at its own level, because the views are written without them.
+A timing model written with several corners loaded takes the slow corner's clock-to-output in every view, so each corner has a session of its own. The constraints of both levels leave out set_driving_cell while the flow writes a timing model (``::abstract_view``), because write_timing_model would otherwise fold the driver into every input arc.
 
-Clocks and resets
------------------
+There is one SPEF per level and no corner variants, since a single extraction rule set is used at both levels. The lane's SPEF serves all four lane instances. A flat analysis reads the block's SPEF for the top and the lane's SPEF at each of u_lane0 to u_lane3, as ``make flat-timing`` does.
 
-clk (115 MHz) and hclk (50 MHz) are independent, and either may stop while the other runs. rst_n and hresetn may be asserted at any time, without a clock, and must be released while their own clock runs. hresetn must be released synchronously to hclk, as AHB-Lite requires. The reset synchronizers inside the block are bypassed when test_mode is high.
+The written SDC files differ by corner because each port budget is counted from the mean clock arrival at the port registers, which the constraints measure on the extracted layout of that corner. Each file also holds that corner's own long-life derates and the transition limits. The long-life table lists, for each level, mode and corner, the derates on clock and data cells and nets, the transition limits, the clock uncertainties and the port budgets as the written SDC holds them, with the level's IR-drop share and routing layers from the specification's limits.
 
-Bus and data links
-------------------
+The manifest has one line per file with the view, the command that made it and its SHA-256, under a header line that names the run and the commit the views were built from. The pin order (flow/seward_eq/pin_order.tcl) and the specification's limits (signoff/seward_eq.limits.toml and signoff/eq_lane.limits.toml) are not copied into build/handoff and are taken from the checkout at that commit. ``make handoff`` has not yet been run on the databases of runs eq_lane 21 and seward_eq 11.
 
-The FFT link and the LLR link are valid/ready interfaces on clk with registered ports. The FFT source may hold fft_valid high indefinitely; the block takes one carrier at most every two cycles. The FEC may hold llr_ready low for any time; the block then stops taking carriers once its internal buffers are full, and no word is lost. The AHB-Lite slave supports 32-bit transfers only and answers everything else with ERROR (the interface chapter has the address map).
+Outline and pins
+----------------
 
-Pins
-----
+The flow builds a die of 6,168.96 x 3,076.92 um (18.98 mm2, which is also sign-off's figure for run seward_eq 11). The core is inset 30.24 um at the sides and 15.12 um at the top and bottom. The four lanes (1,497.12 x 2,623.32 um each, R0) stand on the south edge of the core with 40 um channels between them, and the top's logic and its three memories fill the band above them. The chip must not route over the block on Metal1 to Metal5, because the block uses them for signals, and TopMetal1 and TopMetal2 carry the block's supply.
 
-The FFT and LLR pins lie on the north edge in the FFT's and FEC's bit order, the FFT pins west of the centre, clk and rst_n at the centre and the LLR pins east of it. AHB-Lite, zc_in, scan and test pins lie on the west edge. The pin order is written by the floorplan scripts of the top level and read back by the floorplan check.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer, pin size, pitch
+   * - north
+     - fft_*, clk, rst_n, llr_*
+     - Metal4, 0.4 x 2.0 um, 0.96 um (every second track)
+   * - west
+     - scan_in, scan_out, scan_en, test_mode, zc_in, hclk, hresetn, ahb_*
+     - Metal3, 2.0 x 0.4 um, 0.84 um (every second track)
+   * - whole die, west to east
+     - VDD, VSS
+     - TopMetal2 straps, see Power
+
+The pin order is held in flow/seward_eq/pin_order.tcl, which also gives each row's edge and layer. flow/seward_eq/pins.tcl places each row pin by pin from a fixed end in that order, and scripts/check_floorplan.py reads the placed order, edge and layer back and fails on any difference. The positions below follow from the pin script's rule on the present die (x for the north edge, y for the west edge, pin centres in um). They are computed, not read from a database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, in placement order
+     - edge
+     - span
+     - order
+   * - fft_data[0] to fft_data[47], fft_index[0] to fft_index[10], fft_valid, fft_ready
+     - north
+     - 3,006.72 to 3,064.32, ending 20 um west of the centre
+     - west to east, fft_data[0] westmost. fft_data[0] is bit 0 of rx0 I, then rx0 Q, rx1 I and rx1 Q from their bit 0.
+   * - clk, rst_n
+     - north
+     - 3,082.08 and 3,086.88, 2.4 um either side of the centre
+     -
+   * - llr_first, llr_valid, llr_ready, llr_data[0] to llr_data[143]
+     - north
+     - 3,104.64 to 3,244.80, starting 20 um east of the centre
+     - west to east. The three control pins come first, then llr_data[0] (bit 0 of LLR 0 of stream 0) up to llr_data[143].
+   * - scan_in[0] to [15], scan_out[0] to [15], scan_en, test_mode, zc_in, hclk, hresetn, ahb_sel, ahb_addr[0] to [15], ahb_trans[0] to [1], ahb_write, ahb_size[0] to [2], ahb_burst[0] to [2], ahb_prot[0] to [3], ahb_ready, ahb_readyout, ahb_resp, ahb_wdata[0] to [31], ahb_rdata[0] to [31]
+     - west
+     - 2,661.96 to 2,773.68, starting 20 um above the band's nominal south edge
+     - south to north, as listed
+
+Both links therefore read with bit 0 at the west end. The FFT's and the FEC's own pins must be ordered the same way to keep the chip-level wires from crossing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional
+     - scan shift
+     - setup / hold uncertainty
+   * - clk
+     - clk
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - 0.25 / 0.05 ns
+   * - hclk
+     - hclk
+     - 20 ns (50 MHz), asynchronous to clk
+     - 40 ns (25 MHz), no fixed phase to clk
+     - 0.6 / 0.05 ns
+
+The uncertainties are what the block's timing sets aside for the jitter of the clocks at its pins. The long-life set-up limits clock transitions to 0.4 ns at the slow corner, and sign-off drives each clock pin from an sg13g2_buf_2, so the chip must deliver clk and hclk with transitions that fit that limit.
+
+Inside the block, clk feeds a root buffer 20 um below the pin. A trunk on Metal5 and Metal4 with the double-width rule trunk_2w2s runs from it to two branch buffers at the foot of the band (between lanes 0 and 1 and between lanes 2 and 3) and on to a drop buffer above each lane's clk pin, so that each lane receives the same trunk length. A second buffer, 40 um below the pin, drives the band's own tree. hclk drives only the band's tree. In each lane the clock runs from its clk pin along a chain of sg13g2_buf_16 to an H-tree of five levels and local trees below it. Each memory is clocked about 0.8 ns ahead of its registers.
+
+Register clock arrival after the pin (extracted, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - corner
+     - min
+     - mean
+     - max
+     - run
+   * - eq_lane, clk (from the lane's clk pin)
+     - slow
+     - 1.457
+     - 2.442
+     - 3.050
+     - eq_lane 21
+   * - eq_lane, clk
+     - fast
+     - 0.683
+     - 1.104
+     - 1.427
+     - eq_lane 21
+   * - seward_eq, clk (the top's own registers)
+     - slow
+     - 0.949
+     - 2.459
+     - 2.642
+     - seward_eq 10
+   * - seward_eq, clk
+     - fast
+     - 0.520
+     - 1.139
+     - 1.266
+     - seward_eq 10
+   * - seward_eq, hclk
+     - slow
+     - 1.753
+     - 1.821
+     - 1.905
+     - seward_eq 10
+   * - seward_eq, hclk
+     - fast
+     - 0.790
+     - 0.850
+     - 0.930
+     - seward_eq 10
+
+The lane figures are from ``make clock-report`` on the final database of run eq_lane 21 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"). The top's report was not run on run seward_eq 11, so the top rows are those of run seward_eq 10, on the earlier outline with the lanes of run eq_lane 18 (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"). The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
+
+The chip's clock tree must meet the following:
+
+- The FFT, LLR and AHB budgets count from the mean clock arrival at the block's port registers (Port budgets). The chip must therefore clock the FFT's launching registers, the FEC's registers and the fabric's AHB registers at that arrival. This means that the chip's clk and hclk reach the block's pins early by the block's own insertion delay to its port registers, which the timing models include in their arcs.
+- The lanes are clocked inside the block, and the paths between the top and the lanes are timed inside it. The chip has no lane clock pin to balance.
+- clk and hclk need no phase relation. Every crossing inside the block is a synchronizer or a four-phase handshake, bounded by a maximum delay of 8.0 ns.
+- hclk may stop while clk runs, because the datapath keeps the configuration that it last copied. clk must run while the fabric reads STATUS, DISCARDS or ZC_PERIOD, accesses a map or applies a configuration, unless the core reset is asserted. Such a transfer otherwise waits, with ahb_readyout low, until clk runs again.
+
+Resets
+------
+
+rst_n resets the clk domain and hresetn the hclk domain. Both are active low and are asserted asynchronously, with or without a running clock. Each is released through a two-stage synchronizer in the block (u_cdc.u_core_reset_sync and u_cdc.u_fabric_reset_sync), and the lanes take the core reset through one more register, so the release takes effect only while the clock of its domain runs.
+
+- rst_n may be released at any phase of clk. Its path to the synchronizer is bounded by a maximum delay of 8.0 ns from the pin.
+- hresetn must be released synchronously to hclk, as AHB-Lite requires. The AHB address-phase and response registers take hresetn directly, so that a transfer in the first hclk cycle after the release is accepted, and its recovery and removal checks are timed with the AHB budget of 10 ns.
+- test_mode bypasses both synchronizers and the lanes' reset register, so in test mode the reset pins act on the registers directly. In shift mode the tester must hold both resets high.
+
+Either reset can be asserted alone and at any time. What each one does, alone or together and in either order of release, is given in the interface chapter (Resets). After the core reset ends, the core asks the fabric side for its configuration and then initializes the lane maps. The block therefore takes no carrier until hresetn has also been released with hclk running. With the fabric idle, the first fft_ready follows the release of rst_n by about 515 clk cycles (directed simulation, top chapter, Core sequence).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers behind the ports, with each input driven by an sg13g2_buf_2 and each output loaded with 15 fF. The minimum delay is 0 throughout, so the chip must hold each input past the mean clock edge of the port registers, and it must accept an output that changes at that edge. The figures come from constraints/seward_eq_func.sdc, constraints/seward_eq_shift.sdc and the constraints chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, outside the block, in / out
+     - shift, in / out
+   * - fft_valid, fft_data, fft_index / fft_ready
+     - clk
+     - 3.3 / 3.3 ns
+     - 10 / 10 ns
+   * - llr_ready / llr_valid, llr_first, llr_data
+     - clk
+     - 3.8 / 3.8 ns
+     - 10 / 10 ns
+   * - ahb_*, and hresetn as an input in func
+     - hclk
+     - 10 / 10 ns
+     - 10 / 10 ns
+   * - scan_in[14:0] / scan_out[14:0]
+     - clk
+     - 3.3 / 3.3 ns
+     - 10 / 10 ns
+   * - scan_in[15] / scan_out[15]
+     - hclk
+     - 10 / 10 ns
+     - 10 / 10 ns
+   * - rst_n
+     - none
+     - maximum delay of 8.0 ns to the synchronizer, no hold requirement
+     - held at 1
+   * - zc_in
+     - none
+     - maximum delay of 8.0 ns to the synchronizer, no hold requirement
+     - the same
+   * - scan_en, test_mode
+     - static
+     - 0
+     - 1
+
+The scan ports are timed in functional mode too, with the budget of their chain's domain, because the scan flops' scan inputs have setup arcs whatever scan_en holds. The budgets are met at sign-off on run seward_eq 11 except on scan_out[9] (see Known limits).
 
 Power
 -----
 
-Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry VDD and VSS. The top's TopMetal2 straps run across the whole die and must be fed at both ends, on the west and east edges, from the chip's core ring. The static IR-drop limit of 2% per rail is shared as 1.5% inside a lane and 0.5% at the top, since the drops of the two levels add.
+The block has one supply domain, VDD and VSS at 1.20 V nominal (timed at 1.08 V slow and 1.32 V fast). The memories' VDD!, VDDARRAY! and VSS! are joined to VDD and VSS inside the block. The block's supply pins are its TopMetal2 straps, 16 um wide at a pitch of 80 um per net, with VDD and VSS 40 um apart, which run across the whole die from the west edge to the east edge. They join the lanes' TopMetal1 supply pins and the band's TopMetal1 grid.
 
-Test
-----
+The chip must feed every strap at both ends, on the west and east edges, from its core ring. The band's worst static drop lies at the centre of the die, about 3 mm from either end (floorplan chapter, Top, Power grid). scripts/strap_ends.py lists the feed points from a routed top, 5 um in from each strap end, for sign-off's IR-drop check.
 
-The block has 16 scan chains, each in one clock domain: chains 0 to 11 in the lanes (three per lane), 12 to 14 on clk at the top, and 15 on hclk. Scan shift runs at 25 MHz with scan_en and test_mode high. The SRAMs are disabled while scan_en is high, and their BIST ports are tied off.
+The specification's static IR-drop limit of 2% per rail is shared between the levels, because their drops add: 1.5% inside a lane and 0.5% at the top. Both shares are counted from the strap ends, so the drop in the chip's ring and in its wires to the strap ends is outside this budget and must be held by the chip. Sign-off's IR-drop check passes at both levels on runs eq_lane 21 and seward_eq 11. Those runs do not record the figures. The last recorded top figure is 0.32% on VDD and VSS (run seward_eq 9, earlier outline).
+
+Scan and test
+-------------
+
+The block has full scan with 16 chains, each in one clock domain. Scan shift runs at 25 MHz on both clocks with scan_en and test_mode high and both resets held high. The memories are disabled while scan_en is high, and their BIST ports are tied off inside eq_sram, so the block gives no memory test access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (scan_in and scan_out bit)
+     - domain
+     - length (flops)
+   * - 3i to 3i+2 for lane i, 0 to 11
+     - clk, inside u_lane0 to u_lane3
+     - 2,527, 2,528 and 2,528 in each lane
+   * - 12, 13, 14
+     - clk, the top
+     - equal thirds of the top's clk flops, about 1,315 each (estimate from the first synthesis)
+   * - 15
+     - hclk, the top
+     - all of the top's hclk flops, 417 (estimate from the first synthesis)
+
+The flow stitches the chains after global placement, along a snake over bands of 50 um, and cuts each domain into chains of equal length. No chain ends on the first stage of a synchronizer. The lane chain lengths are those of the final lane netlist of run eq_lane 18 (7,583 scan flops). ``make scan-flush`` on run seward_eq 10 with four copies of that lane (34,689 scan flops) passed all 16 chains with 2,628 shift cycles per flush (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"). The flow writes each chain's length to build/LEVEL/reports/scan_chains.txt. The lengths of runs eq_lane 21 and seward_eq 11 are not recorded, and no layout run has recorded the top's chain lengths.
+
+Only the shift mode is constrained. A capture cycle (scan_en low with test_mode high) is not a mode of the constraints, so capture timing is not given.
+
+Known limits
+------------
+
+The block is not signed off. The figures below come from runs eq_lane 21 and seward_eq 11 unless another run is named, and they will change with later runs. signoff/pending holds the measured misses with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - lane setup
+     - -1.530 ns at the slow corner at sign-off (450 endpoints, TNS -132.4 ns), from u_inverter.hold_valid_reg to a copy of a clock gate through seven sg13g2_buf_1 that the repair stage placed. The repair stage now leaves sg13g2_buf_1 out, but has not finished a whole run.
+   * - lane hold
+     - -0.030 ns at the fast corner, u_maps.u_inverse.u_macro/A_DIN[52]
+   * - lane transition and load
+     - 233 pins over 0.8 ns at the slow corner (worst 2.286 ns), 51 at typical, 22 at fast, and one output at 348.2 fF against 300 fF
+   * - lane antenna
+     - 4 nets on memory inputs, ratios 209.4 to 296.2 against 200
+   * - lane clock
+     - register arrival 1.457 to 3.050 ns at the slow corner, above the aim of about 2 ns
+   * - top setup
+     - -0.078 ns from u_lane3/scan_out[0] to scan_out[9] in functional mode, 1 of 197 outputs
+   * - top transition and antenna
+     - 22 pins over 0.8 ns at the slow corner (worst 1.328 ns), 10 at typical, 9 at fast, and one antenna net (ratio 281.6)
+   * - flat timing
+     - setup -0.863 ns at the slow corner (the lane's own worst path) and hold -0.027 ns at the fast corner (the lane's A_DIN[52]). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
+   * - trunk report
+     - fails on 36 short pieces on Metal2 and Metal3 in the lane, and on 14 items in the top's trunk (clock_branch_0_net, clock_branch_2_net and two repair buffers' nets)
+   * - DRC at the top
+     - main rules pass with the lanes as black boxes. The kit's extra rules run in each lane's sign-off only.
+   * - lane size
+     - 65,778 logic cells synthesized against the planned 60,000 (within the size check)
+   * - hand-off views
+     - not built on these runs
+   * - IR-drop feed points
+     - the list in the top's sign-off configuration was taken from the earlier outline (6,057.60 um wide). Its east points lie 116 um inside the present east edge, and the VDD strap that the taller die adds near the north edge (about y = 3,035 um by the grid's pitch) has none. The check passes on run seward_eq 11 with that list.
+
+The lane's whole sign-off run says SIGNOFF FAIL on slack, electrical and antenna, and on its record check because the figures moved from those of run eq_lane 18. The top's whole run says SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. The top passes 25 checks, among them goals, DRC, LVS, IR drop, gate-level simulation and equivalence.

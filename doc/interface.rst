@@ -1,7 +1,7 @@
 Seward-EQ interface
 ===================
 
-Seward-EQ is seen from three sides: the FFT link, which brings one carrier of two receive chains per transfer, the LLR link, which hands 144 bits of LLRs per carrier to the FEC, and an AHB-Lite slave on the fabric clock for control, status and the two firmware maps. This document gives what is visible at those ports, fully enough to verify the block from it. The arithmetic behind the LLRs is given in the datapath chapter of the specification and in the reference model.
+Seward-EQ is seen from three sides: the FFT link, which brings one carrier of two receive chains per transfer, the LLR link, which hands 144 bits of LLRs per carrier to the FEC, and an AHB-Lite slave on the fabric clock for control, status and the two firmware maps. The core runs on clk and the AHB slave on hclk, and each domain has its own reset. The arithmetic behind the LLRs is given in the datapath chapter of the specification and in the reference model.
 
 Ports
 -----
@@ -115,7 +115,7 @@ All ports are single-bit or packed vectors. Inputs are sampled on the rising edg
 FFT link
 --------
 
-A carrier is transferred in a cycle in which fft_valid and fft_ready are both high. fft_ready is a register output and is never high in two consecutive cycles, so at most one carrier is taken every two cycles. fft_data and fft_index must stay stable while fft_valid is high and the carrier has not been taken. fft_ready is low while the core reset is asserted, while the lanes write the start values of their maps, while the core waits for its configuration after a reset, while a requested map restart waits for or runs its initialization, and whenever a lane has no room for the carrier.
+A carrier is transferred in a cycle in which fft_valid and fft_ready are both high. fft_ready is a register output and is never high in two consecutive cycles, so at most one carrier is taken every two cycles. fft_data and fft_index must stay stable while fft_valid is high and the carrier has not been taken. fft_ready is low while the core reset is asserted, while the lanes write the start values of their maps, while the core waits for its configuration after a reset, while a requested map restart waits for or runs its initialization, whenever the lane of a kept carrier has no room for it, and while the merge's order FIFO is full (the FEC holding llr_ready low).
 
 Carriers of a symbol are offered in index order from 0 to 1919. An accepted carrier whose index is neither 0 nor the previous accepted index plus one starts a discard: it and every following carrier up to, but not including, the next index 0 are accepted and dropped, and each is counted in the DISCARDS register. The same holds from the end of a core reset until the first index 0. A dropped carrier produces no LLR word.
 
@@ -237,7 +237,7 @@ STATUS
      - the core reset is asserted, or has ended and the core has not yet taken its configuration
    * - 3
      - RUNNING
-     - the core has taken its configuration and the maps hold start or updated values, so fft_ready can rise
+     - the core has taken its configuration and the maps hold start or updated values, so fft_ready can rise. It stays set while a restart waits for its index 0 and drains, and is clear during the restart's initialization.
    * - 4
      - ZC_LOCKED
      - the zero-crossing timer is locked
@@ -248,7 +248,9 @@ STATUS
      - ACTIVE_SLOT
      - slot of the symbol that the last accepted index 0 started
 
-Bits 4 to 7 and the DISCARDS and ZC_PERIOD registers are taken from the core by a snapshot at each read, with wait states until the snapshot arrives. While the core reset is asserted (bit 2), these fields read 0 and the read takes no snapshot.
+Bits 4 to 7 and the DISCARDS and ZC_PERIOD registers are taken from the core by a snapshot at each read, with wait states until the snapshot arrives. While CORE_RESET reads 1, these fields read 0 and the read takes no snapshot.
+
+Bits 2 and 3 and the decision whether to take a snapshot follow the core through a two-stage synchronizer on hclk, which the fabric reset clears. A read executed in the first hclk cycle in which the slave runs after a fabric reset therefore sees CORE_RESET = 1 and RUNNING = 0 whatever the core is doing, and returns 0 in the snapshot fields. This is the case for a STATUS, DISCARDS or ZC_PERIOD read whose address phase is in one of the first three hclk cycles after hresetn rises. A read with a later address phase sees the core's state.
 
 Configuration
 -------------
@@ -265,13 +267,56 @@ Map accesses
 Each AHB access to the tone map or the SNR map is carried to the core domain by a four-phase handshake and executed there, with wait states on the AHB until it completes. Each 32-bit write to the tone map writes one half of a 64-bit word with the bit mask of that half. The datapath has priority on each macro. An AHB access waits for a free cycle and never delays a carrier or a lane report.
 
 - A tone-map write to any word of the active slot (ACTIVE_SLOT while SLOT_VALID is set) ends with ERROR and changes nothing. The check is made in the core at the cycle the write would be executed, so a write executed before the index 0 that makes its slot active completes and is used by that symbol.
-- A lane report and an AHB read of the same SNR word in the same cycle: the report is written first and the read returns the new entry. Otherwise the read returns the entry as last written before the read executed.
+- An SNR-map read returns the entry with every lane report that reached the top before the cycle in which the read is executed in the core. A report that arrives in that cycle or later is written after the read. That cycle is not visible at the ports, so for a report made while the read waits, the read returns the old or the new entry.
 - Any map access while the core reset is asserted ends with ERROR and changes nothing. An access in flight when the core reset is asserted ends with ERROR, and a write in flight leaves the word either unchanged or written. The fabric side waits up to eight hclk cycles for the core to leave its reset before it gives the ERROR, so an access whose address phase falls in the last eight hclk cycles of a core reset can instead complete normally.
 
 Map restart
 -----------
 
-A write of RESTART sets RESTART_PENDING. The core then stops accepting carriers when the next index 0 is offered (that carrier is held, not dropped), waits until every lane has finished the map writes of the groups it holds, writes the start values into every lane map (480 cycles), and resumes with the held carrier. RESTART_PENDING then clears. The start values use START_GAIN and START_NOISE as last applied.
+A write of RESTART sets RESTART_PENDING. The core then stops accepting carriers when the next index 0 is offered (that carrier is held, not dropped), waits until every lane has finished the map writes of the groups it holds, writes the start values into every lane map (480 cycles), and resumes with the held carrier. RESTART_PENDING then clears. Carriers with other indices are accepted until the index 0 is offered, and every accepted carrier gets its LLR word, so a restart loses and repeats no word. A restart stays pending for as long as no index 0 is offered.
+
+The start values are START_GAIN and START_NOISE as the core holds them when the initialization starts. The tone map, the SNR map, SLOT_VALID and ACTIVE_SLOT are not changed by a restart. ACTIVE_SLOT changes when the held index 0 is accepted.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, map word or sequence. Where it says that the order is free, either outcome can occur and a testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - configuration write while APPLY_PENDING is set
+     - wait states until APPLY_PENDING clears. The write then lands in the register and is not part of the copy.
+   * - configuration write executed before APPLY_PENDING is set, including one in the hclk cycle in which the core's own configuration request arrives
+     - part of the copy
+   * - APPLY while APPLY_PENDING is set, or the core's configuration request while it is set
+     - joins the pending apply. An APPLY executed in the hclk cycle in which the acknowledge returns starts a second copy. Both copies hold the same register values, because configuration writes are held meanwhile.
+   * - APPLY and RESTART in one COMMAND write, or RESTART written after APPLY_PENDING has cleared
+     - the restart initializes the lane maps with the new START_GAIN and START_NOISE
+   * - APPLY written while RESTART_PENDING is set
+     - free. The restart uses the new start values only if the copy lands before its initialization starts. Firmware that needs the new values writes RESTART after APPLY_PENDING has cleared.
+   * - RESTART while RESTART_PENDING is set
+     - joins the pending restart. A RESTART executed in the hclk cycle in which the acknowledge returns starts a second restart.
+   * - RESTART, and an index 0 on offer as the request reaches the core
+     - free. The index 0 is either accepted, and the restart waits for the next index 0, or held for the restart.
+   * - tone-map write to a word of the active slot
+     - ERROR, no change
+   * - tone-map write to another slot of the macro that the datapath reads (slots 0 and 1 share a macro, and so do slots 2 and 3)
+     - waits for a cycle in which the datapath does not read that macro, then completes with OKAY. The datapath never reads it in the running symbol.
+   * - tone-map write and the acceptance of an index 0 that starts a symbol in the written slot
+     - a write executed before the accept cycle completes and that symbol reads the new word. The datapath holds the macro in the accept cycle, and from the next cycle the slot is active, so a later write ends with ERROR.
+   * - tone-map read of the active slot
+     - completes with the current word
+   * - SNR-map read and a lane report to the same word
+     - as given under Map accesses. The order is free for a report made while the read waits.
+   * - map access during a restart
+     - carried out as at any other time. The restart writes only the lane maps.
+   * - map access while an apply or restart is in flight
+     - independent. Each uses its own handshake, and neither changes the other's outcome.
+   * - map access, STATUS read or apply and either reset
+     - see Resets
 
 Zero-crossing timer
 -------------------
@@ -281,11 +326,29 @@ zc_in passes a two-stage synchronizer and a glitch filter that takes a new level
 Resets
 ------
 
-Each clock domain has its own reset, and either can be asserted alone.
+Each clock domain has its own reset, and either can be asserted alone, at any time. Both are asserted asynchronously. rst_n takes effect on release two clk edges later, and hresetn two hclk edges later for everything except the AHB address-phase and response registers, which it releases directly. No port accepts a transfer while the logic behind it is in reset.
 
-Core reset (rst_n). The datapath stops, carriers and LLR words inside the block are lost, fft_ready and llr_valid go low and stay low through the restart sequence above, and the lane maps are written with start values. Tone map, SNR map and the fabric registers keep their content. AHB accesses to the maps end with ERROR while it is asserted, and register accesses proceed. After the release the core takes the configuration as described above, initializes the lane maps, and then drops carriers up to the first index 0.
+Core reset (rst_n) alone. The datapath stops, carriers and LLR words inside the block are lost, and fft_ready and llr_valid go low. Tone map, SNR map and the fabric registers keep their content, and DISCARDS, SLOT_VALID and ACTIVE_SLOT return to 0. While rst_n is low, STATUS reads CORE_RESET = 1 and RUNNING = 0 (from two hclk cycles after it falls), the snapshot fields read 0, and map accesses end with ERROR and change nothing. Register accesses proceed. An access in flight when rst_n falls ends with ERROR, and a write in flight leaves the word either unchanged or written. An apply whose acknowledge had not returned to the fabric side is copied after the release, with the same data, even if the core had copied it before. A restart that had not finished runs again after the release.
 
-Fabric reset (hresetn). Every register of the address map returns to its reset value and any AHB transfer in progress is abandoned. The datapath keeps running with the configuration it last copied. A map access or apply whose request had reached the core is carried out once or not at all, with the data held at the request, and never repeated. The first transfer after the release, including one whose address phase is in the first hclk cycle after hresetn rises, is taken and completes normally.
+The core requests its configuration 8 clk cycles after the synchronized release and the fabric side answers as it answers an APPLY (Configuration). The core then initializes the lane maps, raises fft_ready, and drops carriers up to the first index 0. An APPLY written while rst_n is low stays pending and completes with the copy after the release, and a configuration write behind it waits until then. A RESTART written or pending over the core reset runs after the initialization, at the first index 0 offered.
+
+Fabric reset (hresetn) alone. Every register of the address map returns to its reset value, APPLY_PENDING and RESTART_PENDING clear, and an AHB transfer in progress is abandoned with ahb_readyout high and ahb_resp at OKAY. The datapath keeps running with the configuration it last copied, and no apply is made. A map access, apply or restart whose request had reached the core is carried out once or not at all, with the data held at the request, and never repeated. The first transfer after the release, including one whose address phase is in the first hclk cycle after hresetn rises, is taken and completes normally, with the STATUS exception given under STATUS. A fabric reset while the core waits for its configuration after a core reset can cause one extra copy, of the reset values (top chapter, Resets at the crossings).
+
+Both resets. Each domain does what its own reset does, and the maps keep their content. A map write in flight leaves the word unchanged or written, and the AHB transfer gets no response. The outcome after the release depends on the order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - outcome
+   * - hresetn first
+     - the registers read their reset values and accept writes. Map accesses end with ERROR, after up to eight hclk cycles of wait states, and STATUS reads CORE_RESET = 1. When rst_n is released, the core copies the registers as they then stand.
+   * - rst_n first
+     - the core waits for its configuration with fft_ready low for as long as hresetn is held. Its request is taken within a few hclk cycles of the fabric's release and copies the reset values. A configuration write executed before APPLY_PENDING is set enters that copy, and a later one waits for it, so for a write among the first transfers the order is free.
+   * - together
+     - one of the two rows above, decided by the synchronizers
+
+In each case the core runs only after the copy has arrived and the lane maps are initialized.
 
 Test
 ----
