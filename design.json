@@ -75,9 +75,9 @@
       "+test=noise",
       "+test=discontinuity",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,resets_both",
       "+test=tone_map",
-      "+test=config",
+      "+test=config,conflicts",
       "+test=zero_crossing",
       "+test=ahb"
     ]

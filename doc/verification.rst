@@ -101,6 +101,14 @@ All runs together must stay under 40 seconds of Verilator time, because gate-lev
      - apply, start
      - the case's change of CFG_TRACK applied in three passes: completed just ahead of the next index 0, written right after an index 0, and inside a symbol followed at once by a configuration write. Each pass ends with a RESTART during traffic, and a new CFG_START is applied ahead of the last RESTART, which leads into the start case.
      - every symbol uses the setting that the rule gives. The held write gets wait states, reads back and does not reach the core. RESTART_PENDING is set and clears, the held index 0 is taken at least 480 cycles after the carrier before it, no word is lost or repeated, and the start values come from the CFG_START applied last.
+   * - test=config,conflicts
+     - apply, start, then base
+     - test=config as above, then both resets as at power-up and the conflicts run: a RESTART written 0 to 24 cycles before an index 0 is offered (13 trials), two RESTART writes in one symbol, APPLY and RESTART in one COMMAND write with START_GAIN at 0 and back, two APPLY writes followed by a CFG_START write, and a tone-map write to slot 0 racing the index 0 that starts slot 0 (12 trials, each after a core reset)
+     - each outcome that the interface chapter (Requests that meet) allows and no other: exactly one index 0 held for the 480-cycle map start in each race, with both outcomes seen, no second restart for a joined RESTART, zero LLRs after the zero-gain restart and the model's words after the restore, the write behind a joined APPLY held no longer than behind one APPLY and left out of the copy, and for each tone-map race either OKAY with zero words and the new value or ERROR with the model's words and the old value
+   * - test=fabric_reset,resets_both
+     - noise_per_chain, then base
+     - test=fabric_reset as above, then both resets asserted in mid-traffic, six releases with rst_n first and six on the same hclk edge, each with a START_GAIN write of 0 after 0 to 5 IDLE transfers, and hresetn alone with STATUS and DISCARDS read in hclk cycles 1 to 5 after its release
+     - fft_ready low and no carrier taken while hresetn is held, the probe words either all zero (the write entered the copy) or the model's with APPLY_PENDING clear behind the held write, the first carrier at least 480 cycles after the release, the tone map unchanged, and STATUS 0x04 with DISCARDS 0 in cycles 1 to 3 and the core's state (0x28, DISCARDS 2) from cycle 4
    * - test=zero_crossing
      - base, second symbol
      - a compressed mains (PRESCALE 1, FILTER 4, CFG_ZC_MIN 720, CFG_ZC_MAX 1,200, with 1,000 ticks standing for 50 Hz), with chatter at every edge and a glitch in each half period. It runs at 50, 65 and 45 Hz, then gives one half period of 600 ticks and a missing edge, with three-carrier symbols started at known times.

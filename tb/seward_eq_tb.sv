@@ -133,6 +133,8 @@ module seward_eq_tb;
 
     // verdict
     string test_name;
+    string test_list[$];
+    longint test_start_cycle;
     int    test_number;
     int    errors;
     longint cycle;
@@ -328,6 +330,10 @@ module seward_eq_tb;
     int        fft_gap_percent;
     int        pushed_zero;
     int        junk_count;
+    longint    fft_hold_until;
+    longint    offer_cycle;
+    int        zero_waits[$];
+    logic [143:0] unchecked_words[$];
 
     task automatic push_symbols(input int first, input int count);
         carrier_t carrier;
@@ -397,6 +403,7 @@ module seward_eq_tb;
 
         // discard rule
         if (carrier.index == 11'd0) begin
+            zero_waits.push_back(int'(cycle - offer_cycle));
             if (!discarding && last_index >= 0 && last_index != CARRIERS - 1)
                 short_count++;
             drop = 1'b0;
@@ -460,6 +467,8 @@ module seward_eq_tb;
             return;
         end
         entry = expect_queue.pop_front();
+        if (!entry.carrier.check_word)
+            unchecked_words.push_back(llr_data);
 
         if (llr_first != (entry.carrier.index == 11'd0))
             fail($sformatf("llr_first %0b on the word of index %0d", llr_first, entry.carrier.index));
@@ -530,9 +539,10 @@ module seward_eq_tb;
             fft_offered = 1'b0;
             quiet_cycles = 0;
         end
-        if (!fft_offered && fft_queue.size() != 0 && random_below(100) >= fft_gap_percent) begin
+        if (!fft_offered && fft_queue.size() != 0 && cycle >= fft_hold_until && random_below(100) >= fft_gap_percent) begin
             fft_current = fft_queue.pop_front();
             fft_offered = 1'b1;
+            offer_cycle = cycle;
             fft_valid <= 1'b1;
             fft_index <= fft_current.index;
             fft_data  <= fft_current.data;
@@ -569,8 +579,8 @@ module seward_eq_tb;
                            fft_queue.size() + int'(fft_offered), expect_queue.size()));
             finish_run();
         end
-        if (cycle > watchdog_limit) begin
-            fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, cycle));
+        if (cycle - test_start_cycle > watchdog_limit) begin
+            fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, cycle - test_start_cycle));
             finish_run();
         end
         cycle++;
@@ -612,9 +622,11 @@ module seward_eq_tb;
     bit          result_error[16];
     bit          result_aborted[16];
     int          result_waits[16];
+    longint      result_cycle[16];
     bit          ahb_busy;
     bit          ahb_in_data_phase;
     bit          ahb_release_fabric;
+    bit          ahb_release_core;
 
     function automatic request_t request(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                                         input logic [2:0] size = 3'd2, input logic [1:0] trans = TRANS_NONSEQ,
@@ -669,6 +681,7 @@ module seward_eq_tb;
                 result_data[data_slot]    = ahb_rdata;
                 result_aborted[data_slot] = 1'b0;
                 result_waits[data_slot]   = ahb_waits;
+                result_cycle[data_slot]   = cycle;
                 if (ahb_resp && !error_cycle)
                     fail($sformatf("one-cycle ERROR response at %04h", requests[data_slot].addr));
             end
@@ -709,6 +722,11 @@ module seward_eq_tb;
             if (ahb_release_fabric) begin
                 hresetn <= 1'b1;
                 ahb_release_fabric = 1'b0;
+            end
+            if (ahb_release_core) begin
+                rst_n = 1'b1;
+                core_release_cycle = cycle;
+                ahb_release_core = 1'b0;
             end
             drive_address(0);
             address_slot = 0;
@@ -1876,6 +1894,389 @@ module seward_eq_tb;
                  slowest_first, slowest);
     endtask
 
+    // the first three carriers of a symbol, a partial group that leaves the lane maps alone
+    task automatic push_probe(input int symbol, input bit check);
+        carrier_t carrier;
+        for (int line = case_symbol_line[symbol]; line < case_symbol_line[symbol] + 3; line++) begin
+            carrier = case_carrier(line, symbol);
+            carrier.check_word = check;
+            fft_queue.push_back(carrier);
+        end
+        pushed_zero++;
+    endtask
+
+    // the same carriers after a map start with START_GAIN = 0, a zero channel that gives LLRs of 0
+    task automatic push_zero_probe(input int symbol);
+        carrier_t carrier;
+        for (int line = case_symbol_line[symbol]; line < case_symbol_line[symbol] + 3; line++) begin
+            carrier = case_carrier(line, symbol);
+            carrier.word = '0;
+            carrier.bit_mask = '0;
+            fft_queue.push_back(carrier);
+        end
+        pushed_zero++;
+    endtask
+
+    // RESTART and an index 0 on offer, order free: exactly one of the two probes waits out the map start
+    task automatic restart_race(input int delay, inout int held_first, inout int held_second);
+        bit error;
+        zero_waits.delete();
+        fft_hold_until = cycle + delay;
+        push_probe(0, 1'b1);
+        bus_write(ADDR_COMMAND, 32'h2, error);
+        if (error)
+            fail("RESTART ended with ERROR");
+
+        // the second index 0 comes once the request is across, so it meets the restart if the first did not
+        wait_hclk(16);
+        push_probe(0, 1'b1);
+        wait_zero(pushed_zero);
+        wait_status(STATUS_RESTART_PENDING, 1'b0, 3000, "RESTART racing an index 0");
+        if (zero_waits.size() != 2)
+            fail($sformatf("restart race at %0d cycles: %0d index 0 taken, expected 2", delay, zero_waits.size()));
+        else if ((zero_waits[0] >= 480) == (zero_waits[1] >= 480))
+            fail($sformatf("restart race at %0d cycles: the two index 0 waited %0d and %0d cycles, expected one restart",
+                           delay, zero_waits[0], zero_waits[1]));
+        else if (zero_waits[0] >= 480)
+            held_first++;
+        else
+            held_second++;
+        wait_drain();
+    endtask
+
+    // tone-map write and the index 0 that starts a symbol in the written slot
+    task automatic tone_race(input int delay, input logic [31:0] loaded, inout int written, inout int refused);
+        carrier_t probe[3];
+        logic [31:0] value;
+        string response;
+        bit error;
+        bit wrong;
+        wait_drain();
+        assert_core_reset();
+        wait_cycles(20);
+        release_core_reset();
+        wait_status(STATUS_RUNNING, 1'b1, 4000, "core reset ahead of a tone-map race");
+
+        // no index 0 since the reset, so slot 0 is not active yet
+        write_ok(tone_address(0, 0, 0), loaded);
+        for (int line = 0; line < 3; line++)
+            probe[line] = case_carrier(case_symbol_line[0] + line, 0);
+        unchecked_words.delete();
+        fft_hold_until = cycle + delay;
+        push_probe(0, 1'b0);
+        bus_write(tone_address(0, 0, 0), 32'h0, error);
+        wait_drain();
+        read_ok(tone_address(0, 0, 0), value);
+
+        // an unloaded carrier gives a word of zeros
+        response = "OKAY";
+        if (error)
+            response = "ERROR";
+        wrong = unchecked_words.size() != 3;
+        for (int line = 0; line < 3 && !wrong; line++)
+            wrong = unchecked_words[line] != (error ? probe[line].word : 144'h0);
+        if (wrong)
+            fail($sformatf("index 0 offered %0d cycles after a tone-map write that ended with %s: the symbol did not use the word that this leaves",
+                           delay, response));
+        if (value != (error ? loaded : 32'h0))
+            fail($sformatf("index 0 offered %0d cycles after a tone-map write that ended with %s: the word reads %08h",
+                           delay, response, value));
+        if (error)
+            refused++;
+        else
+            written++;
+    endtask
+
+    task automatic test_conflicts();
+        logic [31:0] status;
+        logic [31:0] first_track;
+        logic [31:0] new_track;
+        logic [31:0] new_start;
+        logic [31:0] loaded;
+        longint single;
+        longint joined;
+        int held_first;
+        int held_second;
+        int written;
+        int refused;
+        int found;
+        watchdog_limit = 50000;
+        bring_up("start");
+        if (case_symbols != 2 || events_between(0, 1))
+            fail("case start must have two symbols with nothing between them");
+
+        // restart racing an index 0, offered at several points around the request
+        held_first = 0;
+        held_second = 0;
+        for (int delay = 0; delay < 26; delay += 2)
+            restart_race(delay, held_first, held_second);
+        $display("restart racing an index 0: held %0d times, taken ahead of the restart %0d times", held_first,
+                 held_second);
+
+        // a second RESTART while the first is pending runs no second restart
+        fft_gap_percent = 50;
+        push_symbols(0, case_symbols);
+        wait_zero(pushed_zero);
+        wait_accepted(accepted_count + 16);
+        requests[0] = request(1'b1, ADDR_COMMAND, 32'h2);
+        requests[1] = request(1'b1, ADDR_COMMAND, 32'h2);
+        requests[2] = request(1'b0, ADDR_STATUS, '0);
+        ahb_sequence(3);
+        if (result_error[0] || result_error[1] || !result_data[2][STATUS_RESTART_PENDING])
+            fail($sformatf("two RESTART writes: ERROR %0b %0b, STATUS %08h", result_error[0], result_error[1],
+                           result_data[2]));
+        if (fft_queue.size() < 16)
+            fail("the symbol ended before the second RESTART, so it did not meet a pending restart");
+        wait_fed();
+        zero_waits.delete();
+        push_symbols(0, case_symbols);
+        wait_zero(pushed_zero);
+        wait_status(STATUS_RESTART_PENDING, 1'b0, 3000, "second RESTART");
+        if (zero_waits.size() != 2 || zero_waits[0] < 480 || zero_waits[1] >= 480)
+            fail($sformatf("after two RESTART writes the index 0 of the two symbols waited %0d and %0d cycles",
+                           zero_waits[0], zero_waits[1]));
+
+        // APPLY and RESTART in one write, the restart with the new start values, first a zero channel and
+        // then the case's own
+        load_case("apply");
+        wait_accepted(accepted_count + 16);
+        write_ok(ADDR_CFG_TRACK, case_config[0]);
+        write_ok(ADDR_CFG_START, 32'h0100_0000);
+        write_ok(ADDR_COMMAND, 32'h3);
+        read_status(status);
+        if (!status[STATUS_RESTART_PENDING])
+            fail("RESTART_PENDING not set after APPLY and RESTART");
+        if (fft_queue.size() < 16)
+            fail("the symbol ended before APPLY and RESTART, so the restart did not wait for its index 0");
+        wait_fed();
+        zero_waits.delete();
+        push_zero_probe(0);
+        wait_zero(pushed_zero);
+        if (zero_waits.size() != 1 || zero_waits[0] < 480)
+            fail("the index 0 after APPLY and RESTART was not held for the restart");
+        wait_status(STATUS_RESTART_PENDING, 1'b0, 3000, "APPLY and RESTART");
+        wait_drain();
+        fft_gap_percent = 0;
+        write_ok(ADDR_CFG_START, case_config[1]);
+        write_ok(ADDR_COMMAND, 32'h3);
+        applied_track = case_config[0];
+        applied_start = case_config[1];
+        wait_hclk(16);
+        fft_gap_percent = 50;
+        push_symbols(0, 1);
+        wait_zero(pushed_zero);
+        wait_status(STATUS_RESTART_PENDING, 1'b0, 3000, "APPLY and RESTART back to the case's start values");
+
+        // APPLY while APPLY_PENDING is set, against one apply with a write behind it
+        found = 0;
+        for (int entry = case_symbol_event[0]; entry < case_symbol_event[1]; entry++)
+            if (case_events[entry][71:68] == 4'h1) begin
+                new_track = case_events[entry][31:0];
+                new_start = case_events[entry][63:32];
+                found++;
+            end
+        first_track = applied_track;
+        if (found != 1 || case_symbols != 3 || events_between(1, 2) || new_track == first_track ||
+            new_start != applied_start)
+            fail("case apply must change CFG_TRACK alone, once, ahead of the second of three symbols");
+        wait_accepted(accepted_count + 16);
+        requests[0] = request(1'b1, ADDR_COMMAND, 32'h1);
+        requests[1] = request(1'b1, ADDR_CFG_START, applied_start);
+        ahb_sequence(2);
+        single = result_cycle[1] - result_cycle[0];
+        if (result_error[0] || result_error[1] || result_waits[1] == 0)
+            fail($sformatf("APPLY and a write behind it: ERROR %0b %0b, %0d wait states", result_error[0],
+                           result_error[1], result_waits[1]));
+
+        // the held write is a zero channel, which the restart below would show had any copy taken it
+        write_ok(ADDR_CFG_TRACK, new_track);
+        requests[0] = request(1'b1, ADDR_COMMAND, 32'h1);
+        requests[1] = request(1'b1, ADDR_COMMAND, 32'h1);
+        requests[2] = request(1'b1, ADDR_CFG_START, 32'h0100_0000);
+        requests[3] = request(1'b0, ADDR_STATUS, '0);
+        ahb_sequence(4);
+        joined = result_cycle[2] - result_cycle[0];
+        $display("configuration write held behind one APPLY for %0d cycles, behind two for %0d", single, joined);
+        if (result_error[0] || result_error[1] || result_error[2] || result_waits[2] == 0)
+            fail($sformatf("two APPLY writes and a write behind them: ERROR %0b %0b %0b, %0d wait states",
+                           result_error[0], result_error[1], result_error[2], result_waits[2]));
+        if (result_data[3][STATUS_APPLY_PENDING])
+            fail("APPLY_PENDING set again after the held write");
+
+        // a second copy would take a whole handshake more
+        if (joined > single + 8)
+            fail($sformatf("write behind two APPLY writes held %0d cycles, %0d behind one", joined, single));
+        if (fft_queue.size() < 16)
+            fail("the symbol ended before the applies, so they were not inside it");
+        expect_read(ADDR_CFG_START, 32'h0100_0000, 32'hFFFF_FFFF, "CFG_START after the write held behind two APPLY");
+        applied_track = new_track;
+        push_symbols(1, 2);
+        wait_fed();
+        write_ok(ADDR_COMMAND, 32'h2);
+        wait_hclk(16);
+        push_probe(0, 1'b1);
+        wait_zero(pushed_zero);
+        wait_status(STATUS_RESTART_PENDING, 1'b0, 3000, "RESTART after the joined APPLY");
+        wait_drain();
+        fft_gap_percent = 0;
+
+        // tone-map write and the acceptance of an index 0 that makes its slot active
+        load_case("start");
+        write_config();
+        read_ok(tone_address(0, 0, 0), loaded);
+        if (loaded[3:0] == 4'd0 || loaded[7:4] == 4'd0)
+            fail("case start must load both streams of carrier 0");
+        written = 0;
+        refused = 0;
+        for (int delay = 0; delay < 48; delay += 4)
+            tone_race(delay, loaded, written, refused);
+        $display("tone-map write racing an index 0: %0d written, %0d refused", written, refused);
+        fft_hold_until = 0;
+        check_discards("conflicts");
+    endtask
+
+    // both resets, then a write of START_GAIN = 0 among the first transfers after hresetn rises. A zero
+    // channel gives LLRs of 0, so the probe words tell whether the write entered the core's copy.
+    task automatic release_both(input bit core_first, input int idles, input int hold, input carrier_t probe[3],
+                                inout int copied);
+        carrier_t carrier;
+        string order;
+        bit pending;
+        bit in_copy;
+        bit reset_words;
+        int mark;
+        order = "together";
+        if (core_first)
+            order = "rst_n first";
+        assert_fabric_reset();
+        assert_core_reset();
+        wait_cycles(20);
+        if (core_first) begin
+            release_core_reset();
+            push_junk(7, 1);
+            mark = accepted_count;
+            repeat (hold) begin
+                @(posedge clk);
+                if (fft_ready)
+                    fail("fft_ready high while hresetn is held after rst_n");
+            end
+            if (accepted_count != mark)
+                fail("carrier taken while hresetn is held after rst_n");
+        end else begin
+            ahb_release_core = 1'b1;
+        end
+        ahb_release_fabric = 1'b1;
+        for (int slot = 0; slot < idles; slot++)
+            requests[slot] = request(1'b0, ADDR_ID, '0, 3'd2, TRANS_IDLE);
+        requests[idles] = request(1'b1, ADDR_CFG_START, 32'h0100_0000);
+        requests[idles + 1] = request(1'b0, ADDR_STATUS, '0);
+        requests[idles + 2] = request(1'b0, ADDR_CFG_START, '0);
+        ahb_sequence(idles + 3);
+        pending = result_data[idles + 1][STATUS_APPLY_PENDING];
+        if (result_error[idles] || result_aborted[idles] || result_error[idles + 2] ||
+            result_data[idles + 2] != 32'h0100_0000)
+            fail($sformatf("CFG_START write after both resets: ERROR %0b, reads %08h", result_error[idles],
+                           result_data[idles + 2]));
+        wait_status(STATUS_RUNNING, 1'b1, 4000, "both resets");
+
+        unchecked_words.delete();
+        for (int line = 0; line < 3; line++) begin
+            carrier = probe[line];
+            carrier.check_word = 1'b0;
+            fft_queue.push_back(carrier);
+        end
+        pushed_zero++;
+        wait_drain();
+        check_core_restart({"both resets, ", order});
+        in_copy = unchecked_words.size() == 3;
+        reset_words = unchecked_words.size() == 3;
+        for (int line = 0; line < unchecked_words.size(); line++) begin
+            in_copy &= unchecked_words[line] == 144'h0;
+            reset_words &= unchecked_words[line] == probe[line].word;
+        end
+
+        // a write left out of the copy must have waited for it, so APPLY_PENDING is clear behind it
+        if (!in_copy && !reset_words)
+            fail($sformatf("%s, write in hclk cycle %0d: the probe words match neither start values", order, idles + 1));
+        else if (reset_words && pending)
+            fail($sformatf("%s, write in hclk cycle %0d: %0d wait states, APPLY_PENDING set behind it, and not in the copy",
+                           order, idles + 1, result_waits[idles]));
+        copied += int'(in_copy);
+    endtask
+
+    task automatic test_resets_both();
+        carrier_t probe[3];
+        logic [63:0] tone_before;
+        logic [63:0] word;
+        logic [15:0] address;
+        logic [31:0] expected;
+        string name;
+        int copied;
+        int trials;
+        watchdog_limit = 30000;
+        bring_up("apply");
+        if (case_config[1] != 32'h0100_2000 || case_config[0] != 32'h0000_0022)
+            fail("case apply must use the reset configuration");
+        for (int line = 0; line < 3; line++)
+            probe[line] = case_carrier(line, 0);
+        if (probe[0].word == 144'h0)
+            fail("the probe gives LLRs of 0 from the reset start values");
+        read_tone_word(0, 1, tone_before);
+
+        // in mid-traffic, then rst_n released first or both together, the write at several points
+        fft_gap_percent = 30;
+        push_symbols(0, 1);
+        wait_accepted(accepted_count + 100);
+        fft_gap_percent = 0;
+        copied = 0;
+        trials = 0;
+        for (int idles = 0; idles < 6; idles++) begin
+            release_both(1'b1, idles, 300 + 200 * idles, probe, copied);
+            release_both(1'b0, idles, 0, probe, copied);
+            trials += 2;
+        end
+        $display("START_GAIN write after both resets: in the copy %0d of %0d times", copied, trials);
+        read_tone_word(0, 1, word);
+        if (word != tone_before)
+            fail($sformatf("tone map slot 0 word 1 reads %016h after both resets, %016h before", word, tone_before));
+
+        // STATUS window after a fabric reset alone, with the core running and a discard counted
+        write_ok(ADDR_CFG_START, case_config[1]);
+        write_ok(ADDR_COMMAND, 32'h3);
+        wait_hclk(16);
+        push_junk(9, 2);
+        push_symbols(0, 1);
+        wait_drain();
+        for (int idles = 0; idles < 5; idles++)
+            for (int register_number = 0; register_number < 2; register_number++) begin
+                address = ADDR_DISCARDS;
+                name = "DISCARDS";
+                if (register_number == 0) begin
+                    address = ADDR_STATUS;
+                    name = "STATUS";
+                end
+                assert_fabric_reset();
+                wait_hclk(3);
+                ahb_release_fabric = 1'b1;
+                for (int slot = 0; slot < idles; slot++)
+                    requests[slot] = request(1'b0, ADDR_ID, '0, 3'd2, TRANS_IDLE);
+                requests[idles] = request(1'b0, address, '0);
+                ahb_sequence(idles + 1);
+
+                // the address phase is in hclk cycle idles + 1 after hresetn rises
+                if (register_number == 0)
+                    expected = idles < 3 ? 32'h04 : 32'h28;
+                else
+                    expected = idles < 3 ? 32'h0 : 32'(discards_expected);
+                if (result_error[idles] || result_data[idles][15:0] != expected[15:0])
+                    fail($sformatf("%s read in hclk cycle %0d after the fabric reset reads %08h, expected %08h", name,
+                                   idles + 1, result_data[idles], expected));
+            end
+        if (discards_expected == 0)
+            fail("no carrier was dropped, so DISCARDS does not tell the window");
+        check_discards("resets_both");
+    endtask
+
     initial begin
         rst_n = 1'b1;
         hresetn <= 1'b1;
@@ -1930,6 +2331,9 @@ module seward_eq_tb;
         ahb_active = 1'b0;
         ahb_in_data_phase = 1'b0;
         ahb_release_fabric = 1'b0;
+        ahb_release_core = 1'b0;
+        fft_hold_until = 0;
+        offer_cycle = 0;
         zc_count = 0;
 
         random_state = 32'h1F2E_3D4C;
@@ -1941,38 +2345,72 @@ module seward_eq_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
 
+        // a comma-separated list runs its tests one after the other
+        test_list.delete();
+        begin
+            int first;
+            first = 0;
+            for (int position = 0; position <= test_name.len(); position++)
+                if (position == test_name.len() || test_name[position] == ",") begin
+                    test_list.push_back(test_name.substr(first, position - 1));
+                    first = position + 1;
+                end
+        end
+
         // both resets asserted asynchronously from the start
         #1;
         hresetn <= 1'b0;
         assert_core_reset();
-
-        case (test_name)
-            "workload":      test_number = 1;
-            "stalls":        test_number = 2;
-            "qam4096":       test_number = 3;
-            "training":      test_number = 4;
-            "noise":         test_number = 5;
-            "discontinuity": test_number = 6;
-            "core_reset":    test_number = 7;
-            "fabric_reset":  test_number = 8;
-            "tone_map":      test_number = 9;
-            "config":        test_number = 10;
-            "zero_crossing": test_number = 11;
-            "ahb":           test_number = 12;
-            default: begin
-                fail({"unknown test ", test_name});
-                finish_run();
-            end
-        endcase
+        start_next_test();
     end
+
+    function automatic int test_number_of(input string name);
+        case (name)
+            "workload":      return 1;
+            "stalls":        return 2;
+            "qam4096":       return 3;
+            "training":      return 4;
+            "noise":         return 5;
+            "discontinuity": return 6;
+            "core_reset":    return 7;
+            "fabric_reset":  return 8;
+            "tone_map":      return 9;
+            "config":        return 10;
+            "zero_crossing": return 11;
+            "ahb":           return 12;
+            "conflicts":     return 13;
+            "resets_both":   return 14;
+            default:         return 0;
+        endcase
+    endfunction
+
+    task automatic start_next_test();
+        test_name = test_list.pop_front();
+        test_start_cycle = cycle;
+        test_number = test_number_of(test_name);
+        if (test_number == 0) begin
+            fail({"unknown test ", test_name});
+            finish_run();
+        end
+    endtask
 
     // each run in a process of its own, which keeps every compiled function small
     task automatic end_run();
         if (fft_queue.size() != 0 || expect_queue.size() != 0)
             fail($sformatf("%0d carriers and %0d words left at the end", fft_queue.size(), expect_queue.size()));
         $display("test=%s: %0d carriers accepted, %0d words checked, %0d cycles", test_name, accepted_count,
-                 word_count, cycle);
-        finish_run();
+                 word_count, cycle - test_start_cycle);
+        if (test_list.size() == 0)
+            finish_run();
+
+        // the next test starts from both resets, as at power-up
+        hresetn <= 1'b0;
+        assert_core_reset();
+        fft_gap_percent = 0;
+        fft_hold_until = 0;
+        llr_mode = 0;
+        wait_hclk(2);
+        start_next_test();
     endtask
 
     initial begin wait (test_number == 1);  test_workload();            end_run(); end
@@ -1987,5 +2425,7 @@ module seward_eq_tb;
     initial begin wait (test_number == 10); test_config();              end_run(); end
     initial begin wait (test_number == 11); test_zero_crossing();       end_run(); end
     initial begin wait (test_number == 12); test_ahb();                 end_run(); end
+    initial begin wait (test_number == 13); test_conflicts();           end_run(); end
+    initial begin wait (test_number == 14); test_resets_both();         end_run(); end
 
 endmodule
