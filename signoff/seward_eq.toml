@@ -109,7 +109,7 @@ from = ["u_cdc.held_*", "u_cdc.response_*", "u_cdc.snap_held*"]
 reason = "data held stable in the sender under a four-phase handshake and copied once the synchronized request or acknowledge enables the receiver"
 
 # the supply enters at both ends of every TopMetal2 strap, on the die's west and east edges;
-# the points are listed by scripts/strap_ends.py from the routed top
+# the points are listed by scripts/strap_ends.py from the top's grid on the present die
 [power]
-sources.VDD = [["TopMetal2", 5.0, 75.12], ["TopMetal2", 6052.6, 75.12], ["TopMetal2", 5.0, 155.12], ["TopMetal2", 6052.6, 155.12], ["TopMetal2", 5.0, 235.12], ["TopMetal2", 6052.6, 235.12], ["TopMetal2", 5.0, 315.12], ["TopMetal2", 6052.6, 315.12], ["TopMetal2", 5.0, 395.12], ["TopMetal2", 6052.6, 395.12], ["TopMetal2", 5.0, 475.12], ["TopMetal2", 6052.6, 475.12], ["TopMetal2", 5.0, 555.12], ["TopMetal2", 6052.6, 555.12], ["TopMetal2", 5.0, 635.12], ["TopMetal2", 6052.6, 635.12], ["TopMetal2", 5.0, 715.12], ["TopMetal2", 6052.6, 715.12], ["TopMetal2", 5.0, 795.12], ["TopMetal2", 6052.6, 795.12], ["TopMetal2", 5.0, 875.12], ["TopMetal2", 6052.6, 875.12], ["TopMetal2", 5.0, 955.12], ["TopMetal2", 6052.6, 955.12], ["TopMetal2", 5.0, 1035.12], ["TopMetal2", 6052.6, 1035.12], ["TopMetal2", 5.0, 1115.12], ["TopMetal2", 6052.6, 1115.12], ["TopMetal2", 5.0, 1195.12], ["TopMetal2", 6052.6, 1195.12], ["TopMetal2", 5.0, 1275.12], ["TopMetal2", 6052.6, 1275.12], ["TopMetal2", 5.0, 1355.12], ["TopMetal2", 6052.6, 1355.12], ["TopMetal2", 5.0, 1435.12], ["TopMetal2", 6052.6, 1435.12], ["TopMetal2", 5.0, 1515.12], ["TopMetal2", 6052.6, 1515.12], ["TopMetal2", 5.0, 1595.12], ["TopMetal2", 6052.6, 1595.12], ["TopMetal2", 5.0, 1675.12], ["TopMetal2", 6052.6, 1675.12], ["TopMetal2", 5.0, 1755.12], ["TopMetal2", 6052.6, 1755.12], ["TopMetal2", 5.0, 1835.12], ["TopMetal2", 6052.6, 1835.12], ["TopMetal2", 5.0, 1915.12], ["TopMetal2", 6052.6, 1915.12], ["TopMetal2", 5.0, 1995.12], ["TopMetal2", 6052.6, 1995.12], ["TopMetal2", 5.0, 2075.12], ["TopMetal2", 6052.6, 2075.12], ["TopMetal2", 5.0, 2155.12], ["TopMetal2", 6052.6, 2155.12], ["TopMetal2", 5.0, 2235.12], ["TopMetal2", 6052.6, 2235.12], ["TopMetal2", 5.0, 2315.12], ["TopMetal2", 6052.6, 2315.12], ["TopMetal2", 5.0, 2395.12], ["TopMetal2", 6052.6, 2395.12], ["TopMetal2", 5.0, 2475.12], ["TopMetal2", 6052.6, 2475.12], ["TopMetal2", 5.0, 2555.12], ["TopMetal2", 6052.6, 2555.12], ["TopMetal2", 5.0, 2635.12], ["TopMetal2", 6052.6, 2635.12], ["TopMetal2", 5.0, 2715.12], ["TopMetal2", 6052.6, 2715.12], ["TopMetal2", 5.0, 2795.12], ["TopMetal2", 6052.6, 2795.12], ["TopMetal2", 5.0, 2875.12], ["TopMetal2", 6052.6, 2875.12], ["TopMetal2", 5.0, 2955.12], ["TopMetal2", 6052.6, 2955.12]]
-sources.VSS = [["TopMetal2", 5.0, 35.12], ["TopMetal2", 6052.6, 35.12], ["TopMetal2", 5.0, 115.12], ["TopMetal2", 6052.6, 115.12], ["TopMetal2", 5.0, 195.12], ["TopMetal2", 6052.6, 195.12], ["TopMetal2", 5.0, 275.12], ["TopMetal2", 6052.6, 275.12], ["TopMetal2", 5.0, 355.12], ["TopMetal2", 6052.6, 355.12], ["TopMetal2", 5.0, 435.12], ["TopMetal2", 6052.6, 435.12], ["TopMetal2", 5.0, 515.12], ["TopMetal2", 6052.6, 515.12], ["TopMetal2", 5.0, 595.12], ["TopMetal2", 6052.6, 595.12], ["TopMetal2", 5.0, 675.12], ["TopMetal2", 6052.6, 675.12], ["TopMetal2", 5.0, 755.12], ["TopMetal2", 6052.6, 755.12], ["TopMetal2", 5.0, 835.12], ["TopMetal2", 6052.6, 835.12], ["TopMetal2", 5.0, 915.12], ["TopMetal2", 6052.6, 915.12], ["TopMetal2", 5.0, 995.12], ["TopMetal2", 6052.6, 995.12], ["TopMetal2", 5.0, 1075.12], ["TopMetal2", 6052.6, 1075.12], ["TopMetal2", 5.0, 1155.12], ["TopMetal2", 6052.6, 1155.12], ["TopMetal2", 5.0, 1235.12], ["TopMetal2", 6052.6, 1235.12], ["TopMetal2", 5.0, 1315.12], ["TopMetal2", 6052.6, 1315.12], ["TopMetal2", 5.0, 1395.12], ["TopMetal2", 6052.6, 1395.12], ["TopMetal2", 5.0, 1475.12], ["TopMetal2", 6052.6, 1475.12], ["TopMetal2", 5.0, 1555.12], ["TopMetal2", 6052.6, 1555.12], ["TopMetal2", 5.0, 1635.12], ["TopMetal2", 6052.6, 1635.12], ["TopMetal2", 5.0, 1715.12], ["TopMetal2", 6052.6, 1715.12], ["TopMetal2", 5.0, 1795.12], ["TopMetal2", 6052.6, 1795.12], ["TopMetal2", 5.0, 1875.12], ["TopMetal2", 6052.6, 1875.12], ["TopMetal2", 5.0, 1955.12], ["TopMetal2", 6052.6, 1955.12], ["TopMetal2", 5.0, 2035.12], ["TopMetal2", 6052.6, 2035.12], ["TopMetal2", 5.0, 2115.12], ["TopMetal2", 6052.6, 2115.12], ["TopMetal2", 5.0, 2195.12], ["TopMetal2", 6052.6, 2195.12], ["TopMetal2", 5.0, 2275.12], ["TopMetal2", 6052.6, 2275.12], ["TopMetal2", 5.0, 2355.12], ["TopMetal2", 6052.6, 2355.12], ["TopMetal2", 5.0, 2435.12], ["TopMetal2", 6052.6, 2435.12], ["TopMetal2", 5.0, 2515.12], ["TopMetal2", 6052.6, 2515.12], ["TopMetal2", 5.0, 2595.12], ["TopMetal2", 6052.6, 2595.12], ["TopMetal2", 5.0, 2675.12], ["TopMetal2", 6052.6, 2675.12], ["TopMetal2", 5.0, 2755.12], ["TopMetal2", 6052.6, 2755.12], ["TopMetal2", 5.0, 2835.12], ["TopMetal2", 6052.6, 2835.12], ["TopMetal2", 5.0, 2915.12], ["TopMetal2", 6052.6, 2915.12], ["TopMetal2", 5.0, 2995.12], ["TopMetal2", 6052.6, 2995.12]]
+sources.VDD = [["TopMetal2", 5.0, 75.12], ["TopMetal2", 6163.96, 75.12], ["TopMetal2", 5.0, 155.12], ["TopMetal2", 6163.96, 155.12], ["TopMetal2", 5.0, 235.12], ["TopMetal2", 6163.96, 235.12], ["TopMetal2", 5.0, 315.12], ["TopMetal2", 6163.96, 315.12], ["TopMetal2", 5.0, 395.12], ["TopMetal2", 6163.96, 395.12], ["TopMetal2", 5.0, 475.12], ["TopMetal2", 6163.96, 475.12], ["TopMetal2", 5.0, 555.12], ["TopMetal2", 6163.96, 555.12], ["TopMetal2", 5.0, 635.12], ["TopMetal2", 6163.96, 635.12], ["TopMetal2", 5.0, 715.12], ["TopMetal2", 6163.96, 715.12], ["TopMetal2", 5.0, 795.12], ["TopMetal2", 6163.96, 795.12], ["TopMetal2", 5.0, 875.12], ["TopMetal2", 6163.96, 875.12], ["TopMetal2", 5.0, 955.12], ["TopMetal2", 6163.96, 955.12], ["TopMetal2", 5.0, 1035.12], ["TopMetal2", 6163.96, 1035.12], ["TopMetal2", 5.0, 1115.12], ["TopMetal2", 6163.96, 1115.12], ["TopMetal2", 5.0, 1195.12], ["TopMetal2", 6163.96, 1195.12], ["TopMetal2", 5.0, 1275.12], ["TopMetal2", 6163.96, 1275.12], ["TopMetal2", 5.0, 1355.12], ["TopMetal2", 6163.96, 1355.12], ["TopMetal2", 5.0, 1435.12], ["TopMetal2", 6163.96, 1435.12], ["TopMetal2", 5.0, 1515.12], ["TopMetal2", 6163.96, 1515.12], ["TopMetal2", 5.0, 1595.12], ["TopMetal2", 6163.96, 1595.12], ["TopMetal2", 5.0, 1675.12], ["TopMetal2", 6163.96, 1675.12], ["TopMetal2", 5.0, 1755.12], ["TopMetal2", 6163.96, 1755.12], ["TopMetal2", 5.0, 1835.12], ["TopMetal2", 6163.96, 1835.12], ["TopMetal2", 5.0, 1915.12], ["TopMetal2", 6163.96, 1915.12], ["TopMetal2", 5.0, 1995.12], ["TopMetal2", 6163.96, 1995.12], ["TopMetal2", 5.0, 2075.12], ["TopMetal2", 6163.96, 2075.12], ["TopMetal2", 5.0, 2155.12], ["TopMetal2", 6163.96, 2155.12], ["TopMetal2", 5.0, 2235.12], ["TopMetal2", 6163.96, 2235.12], ["TopMetal2", 5.0, 2315.12], ["TopMetal2", 6163.96, 2315.12], ["TopMetal2", 5.0, 2395.12], ["TopMetal2", 6163.96, 2395.12], ["TopMetal2", 5.0, 2475.12], ["TopMetal2", 6163.96, 2475.12], ["TopMetal2", 5.0, 2555.12], ["TopMetal2", 6163.96, 2555.12], ["TopMetal2", 5.0, 2635.12], ["TopMetal2", 6163.96, 2635.12], ["TopMetal2", 5.0, 2715.12], ["TopMetal2", 6163.96, 2715.12], ["TopMetal2", 5.0, 2795.12], ["TopMetal2", 6163.96, 2795.12], ["TopMetal2", 5.0, 2875.12], ["TopMetal2", 6163.96, 2875.12], ["TopMetal2", 5.0, 2955.12], ["TopMetal2", 6163.96, 2955.12], ["TopMetal2", 5.0, 3035.12], ["TopMetal2", 6163.96, 3035.12]]
+sources.VSS = [["TopMetal2", 5.0, 35.12], ["TopMetal2", 6163.96, 35.12], ["TopMetal2", 5.0, 115.12], ["TopMetal2", 6163.96, 115.12], ["TopMetal2", 5.0, 195.12], ["TopMetal2", 6163.96, 195.12], ["TopMetal2", 5.0, 275.12], ["TopMetal2", 6163.96, 275.12], ["TopMetal2", 5.0, 355.12], ["TopMetal2", 6163.96, 355.12], ["TopMetal2", 5.0, 435.12], ["TopMetal2", 6163.96, 435.12], ["TopMetal2", 5.0, 515.12], ["TopMetal2", 6163.96, 515.12], ["TopMetal2", 5.0, 595.12], ["TopMetal2", 6163.96, 595.12], ["TopMetal2", 5.0, 675.12], ["TopMetal2", 6163.96, 675.12], ["TopMetal2", 5.0, 755.12], ["TopMetal2", 6163.96, 755.12], ["TopMetal2", 5.0, 835.12], ["TopMetal2", 6163.96, 835.12], ["TopMetal2", 5.0, 915.12], ["TopMetal2", 6163.96, 915.12], ["TopMetal2", 5.0, 995.12], ["TopMetal2", 6163.96, 995.12], ["TopMetal2", 5.0, 1075.12], ["TopMetal2", 6163.96, 1075.12], ["TopMetal2", 5.0, 1155.12], ["TopMetal2", 6163.96, 1155.12], ["TopMetal2", 5.0, 1235.12], ["TopMetal2", 6163.96, 1235.12], ["TopMetal2", 5.0, 1315.12], ["TopMetal2", 6163.96, 1315.12], ["TopMetal2", 5.0, 1395.12], ["TopMetal2", 6163.96, 1395.12], ["TopMetal2", 5.0, 1475.12], ["TopMetal2", 6163.96, 1475.12], ["TopMetal2", 5.0, 1555.12], ["TopMetal2", 6163.96, 1555.12], ["TopMetal2", 5.0, 1635.12], ["TopMetal2", 6163.96, 1635.12], ["TopMetal2", 5.0, 1715.12], ["TopMetal2", 6163.96, 1715.12], ["TopMetal2", 5.0, 1795.12], ["TopMetal2", 6163.96, 1795.12], ["TopMetal2", 5.0, 1875.12], ["TopMetal2", 6163.96, 1875.12], ["TopMetal2", 5.0, 1955.12], ["TopMetal2", 6163.96, 1955.12], ["TopMetal2", 5.0, 2035.12], ["TopMetal2", 6163.96, 2035.12], ["TopMetal2", 5.0, 2115.12], ["TopMetal2", 6163.96, 2115.12], ["TopMetal2", 5.0, 2195.12], ["TopMetal2", 6163.96, 2195.12], ["TopMetal2", 5.0, 2275.12], ["TopMetal2", 6163.96, 2275.12], ["TopMetal2", 5.0, 2355.12], ["TopMetal2", 6163.96, 2355.12], ["TopMetal2", 5.0, 2435.12], ["TopMetal2", 6163.96, 2435.12], ["TopMetal2", 5.0, 2515.12], ["TopMetal2", 6163.96, 2515.12], ["TopMetal2", 5.0, 2595.12], ["TopMetal2", 6163.96, 2595.12], ["TopMetal2", 5.0, 2675.12], ["TopMetal2", 6163.96, 2675.12], ["TopMetal2", 5.0, 2755.12], ["TopMetal2", 6163.96, 2755.12], ["TopMetal2", 5.0, 2835.12], ["TopMetal2", 6163.96, 2835.12], ["TopMetal2", 5.0, 2915.12], ["TopMetal2", 6163.96, 2915.12], ["TopMetal2", 5.0, 2995.12], ["TopMetal2", 6163.96, 2995.12]]

@@ -62,10 +62,6 @@ if {![grt::have_routes]} {
 # the lane in the trunk report of runs seward_eq 10 and eq_lane 18).
 set_routing_layers -signal Metal1-$::signal_top_layer -clock Metal4-Metal5
 global_route -start_incremental
-# The repair places its buffers before their wires exist, so it may not use the weakest buffer:
-# on run eq_lane 21 it strung seven sg13g2_buf_1 (wire50442 to wire50448) along a clock gate's
-# enable, and once routed one drove 0.35 pF at 2.2 ns of slew on sign-off's worst path (-1.53 ns).
-set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -94,7 +90,6 @@ estimate_parasitics -placement
 # every net on placement estimates, before the second repair
 report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_estimate_electrical.txt
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-unset_dont_use [get_lib_cells sg13g2_buf_1]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
