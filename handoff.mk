@@ -3,11 +3,15 @@ HANDOFF := build/handoff
 HANDOFF_LEVELS := eq_lane seward_eq
 HANDOFF_RUN ?= build of commit $(shell git rev-parse --short HEAD)
 
-.PHONY: handoff
+.PHONY: handoff handoff-copy
 
 handoff:
 	$(MAKE) LEVEL=eq_lane gds views
 	$(MAKE) LEVEL=seward_eq gds views
+	$(MAKE) handoff-copy
+
+# the views as the final databases stand, without bringing the levels up to date
+handoff-copy:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in $(HANDOFF_LEVELS); do \
 		out=$(HANDOFF)/$$level && mkdir -p $$out && \
