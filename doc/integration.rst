@@ -45,7 +45,7 @@ There is one SPEF per level and no corner variants, since a single extraction ru
 
 The written SDC files differ by corner because each port budget is counted from the mean clock arrival at the port registers, which the constraints measure on the extracted layout of that corner. Each file also holds that corner's own long-life derates and the transition limits. The long-life table lists, for each level, mode and corner, the derates on clock and data cells and nets, the transition limits, the clock uncertainties and the port budgets as the written SDC holds them, with the level's IR-drop share and routing layers from the specification's limits.
 
-The manifest has one line per file with the view, the command that made it and its SHA-256, under a header line that names the run and the commit the views were built from. The pin order (flow/seward_eq/pin_order.tcl) and the specification's limits (signoff/seward_eq.limits.toml and signoff/eq_lane.limits.toml) are not copied into build/handoff and are taken from the checkout at that commit. ``make handoff`` has not yet been run on the databases of runs eq_lane 21 and seward_eq 11.
+The manifest has one line per file with the view, the command that made it and its SHA-256, under a header line that names the run and the commit the views were built from. The pin order (flow/seward_eq/pin_order.tcl) and the specification's limits (signoff/seward_eq.limits.toml and signoff/eq_lane.limits.toml) are not copied into build/handoff and are taken from the checkout at that commit. The views of runs eq_lane 23 and seward_eq 12 were written this way (``make handoff-copy``, which leaves out the step that brings the levels up to date).
 
 Outline and pins
 ----------------
@@ -304,8 +304,8 @@ The block is not signed off. The figures below come from runs eq_lane 21 and sew
    * - lane size
      - 65,778 logic cells synthesized against the planned 60,000 (within the size check)
    * - hand-off views
-     - not built on these runs
+     - written from runs eq_lane 23 and seward_eq 12, whose sign-off runs had not ended when the views were written. The top of run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage and on those of run 23 from its final stage. The two lanes differ only inside, in their repair stages.
    * - IR-drop feed points
-     - the list in the top's sign-off configuration was taken from the earlier outline (6,057.60 um wide). Its east points lie 116 um inside the present east edge, and the VDD strap that the taller die adds near the north edge (about y = 3,035 um by the grid's pitch) has none. The check passes on run seward_eq 11 with that list.
+     - run seward_eq 11 was judged with feed points from the earlier outline (6,057.60 um wide), whose east points lay 116 um inside the present east edge, and without the VDD strap at y = 3,035.12 um. The list now comes from the present grid, with both ends of all 76 VDD and 77 VSS straps. Run seward_eq 12 is the first to be judged with it.
 
 The lane's whole sign-off run says SIGNOFF FAIL on slack, electrical and antenna, and on its record check because the figures moved from those of run eq_lane 18. The top's whole run says SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. The top passes 25 checks, among them goals, DRC, LVS, IR drop, gate-level simulation and equivalence.

@@ -467,9 +467,27 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 49
      - 0 markers; 3 antenna nets
      - 1,367,406
+   * - eq_lane 23, run 21's repair stage repeated on the same routed lane, final
+     - "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"
+     - repair on the routed database, final
+     - -0.893 (flow)
+     - -43.3 (flow)
+     - +0.026 slow, -0.062 fast (flow)
+     - 49
+     - 0 markers; 4 antenna nets
+     - 1,367,446
+   * - seward_eq 12, on the views of eq_lane 22 and 23, final
+     - "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"
+     - repair on the routed database, final
+     - -0.078 (flow)
+     - -0.078 (flow)
+     - -0.010 slow, +0.011 fast (flow)
+     - not measured
+     - 0 markers; 0 antenna nets
+     - 562,239
 
 signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and holds the figures of the lane's whole run on run eq_lane 18 repaired with the trunk fix. The top's row comes from `signoff run signoff/seward_eq.toml --record` on run seward_eq 10.
 
 Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates) and "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11) and "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause).
 
-The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 21 with its H-tree after its repair stage, and seward_eq_route.png the routed top of run seward_eq 11 after its repair stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
+The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 21 with its H-tree after its repair stage (run 23 repeats it to the last figure), and seward_eq_route.png the routed top of run seward_eq 12 after its repair stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).

@@ -63,3 +63,98 @@ from run 21's.
 The cause lies in rerouting changed nets through a routed, congested lane, not in the choice of
 buffer, so the repair stage takes sg13g2_buf_1 back (commit 58e200b) and run 21's repair stage is
 repeated on the same routed database.
+
+Run 21 repeated (run eq_lane 23)
+--------------------------------
+
+Run eq_lane 23 is the repair stage of commit 58e200b (that of run 21) on the same routed lane. Its
+repair stage took 3,180 s and its final stage 306 s on this machine, and every figure of the
+flow equals run 21's: 93,881 cells and 1,367,446 um2 after the repair stage, 4 antenna nets,
+final stage -0.893 ns and TNS -43.3 ns at the slow corner, hold +0.026 ns slow and -0.062 ns
+fast. The flow repeats exactly at 8 threads across the two machines, from synthesis to the final
+stage.
+
+Own checks on run 23:
+
+- ``make scan-flush``: 3 chains of 2,529, 2,529 and 2,530 flops (7,588 scan flops), SCAN FLUSH
+  PASS in 2,630 shift cycles;
+- ``make check-longlife``: every derate and transition limit in force in both modes at both
+  corners;
+- ``make clock-report``: 1.457 / 2.442 / 3.050 ns at the slow corner and 0.683 / 1.104 /
+  1.427 ns at the fast corner (min / mean / max register arrival), as on run 21;
+- ``scripts/trunk_report.py``: 36 failures, as on run 21;
+- ``scripts/die_outline.py``: the routed lane fills 50.6% of its core of 1,487.52 x 2,615.76 um,
+  within the 52% that the outline was sized for.
+
+Top run 12
+----------
+
+Run seward_eq 12 is the top of commit 58e200b at 8 threads. Its synthesis, floorplan and every
+stage up to the repair stage read the lane views of run eq_lane 22, since the lane was being
+repaired again while the top ran, and its final stage and GDS read those of run 23. Both lanes
+have the same outline, pins and clock tree, and differ only in their repair stages.
+
+Stage times (s): synthesis 26, floorplan 7, global placement 187, placement 88, clock tree 371,
+global route 199, detailed route 1,756, repair stage 1,068, final 112, GDS 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner unless noted
+     - run seward_eq 11
+     - run seward_eq 12
+   * - placement, WNS / TNS
+     - not recorded
+     - +0.071 / 0 ns
+   * - clock stage, WNS / TNS
+     - not recorded
+     - -1.175 / -2.98 ns
+   * - global route, WNS / TNS, hold
+     - not recorded
+     - -1.057 / -5.28 ns, hold -0.079 ns
+   * - routed, before the repair stage
+     - not recorded
+     - setup -0.128 ns, hold -0.111 ns fast on clk and -0.037 ns on hclk
+   * - final stage, setup WNS / TNS
+     - -0.096 / -0.096 ns
+     - -0.078 / -0.078 ns
+   * - final stage, hold slow / fast
+     - +0.124 / +0.047 ns
+     - -0.010 / +0.011 ns
+   * - cells / cell area
+     - 33,166 / 562,390 um2
+     - 33,140 / 562,239 um2
+   * - routing markers / antenna nets after the repair stage
+     - 0 / 1
+     - 0 / 0
+
+The slow-corner hold miss of run 12's final stage is a memory data input,
+u_snr_map.request_wdata[15]_reg into u_snr_map.u_snr_map.u_macro (library hold time 0.853 ns),
+which the repair stage's hold repair at 0.05 ns of margin did not reach.
+
+The IR-drop feed points of the top's sign-off configuration were listed again by
+``scripts/strap_ends.py`` from the grid of the present die: the east points move from 6,052.6 um
+to the east edge at 6,163.96 um, and the VDD strap at 3,035.12 um, which the earlier list lacked,
+gets its two points.
+
+Hand-off views
+--------------
+
+``make handoff-copy`` wrote the views of runs eq_lane 23 and seward_eq 12 into build/handoff (the
+top's timing views were first written one corner a session from run 12's final database). The
+manifest lists 29 files with their generators and SHA-256. The long-life table, read back from
+the written SDC of each level, mode and corner, gives for both levels (excerpt, func mode)::
+
+   mode   corner  late clock cell  late clock net  late data cell  late data net  early clock cell
+   func   slow    1.1340           1.0500          1.1340          1.0500         0.9500
+   func   typ     1.0500           1.0500          1.0500          1.0500         0.9500
+   func   fast    1.0500           1.0500          1.0500          1.0500         0.9215
+
+   func slow input clk at u_merge.u_order_fifo.entries[60][2]_reg/CLK min 0.0 max 3.3: fft_data fft_index fft_valid scan_in
+   func slow input clk at u_merge.u_order_fifo.entries[60][2]_reg/CLK min 0.0 max 3.8: llr_ready
+   func slow output clk at u_merge.u_order_fifo.entries[60][2]_reg/CLK min 0.0 max 3.8: llr_data llr_first llr_valid
+
+with maximum transition 0.8 ns on data and 0.4 ns on clock nets and uncertainties of 0.25 / 0.05
+ns on clk and 0.6 / 0.05 ns on hclk in every mode and corner. The make stamps of the top's
+stages hold run 22's lane views, so a later ``make LEVEL=seward_eq`` lays the top out again on
+run 23's.

@@ -118,14 +118,15 @@ def limits(level):
 
 
 def budget_rows(found):
-    rows = []
-    grouped = defaultdict(dict)
+    per_port = defaultdict(dict)
     for (direction, clock, side, value), ports in found["budgets"].items():
-        key = (direction, clock, " ".join(sorted(ports)))
-        grouped[key][side] = value
-    for (direction, clock, ports), sides in sorted(grouped.items()):
-        rows.append(f"{direction} {clock} min {sides.get('min', '-')} max {sides.get('max', '-')}: {ports}")
-    return rows
+        for port in ports:
+            per_port[direction, clock, port][side] = value
+    grouped = defaultdict(list)
+    for (direction, clock, port), sides in per_port.items():
+        grouped[direction, clock, sides.get("min", "-"), sides.get("max", "-")].append(port)
+    return [f"{direction} {clock} min {low} max {high}: {' '.join(sorted(ports))}"
+            for (direction, clock, low, high), ports in sorted(grouped.items(), key=str)]
 
 
 def table(out):
