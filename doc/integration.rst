@@ -147,30 +147,30 @@ Register clock arrival after the pin (extracted, ns):
      - eq_lane 21
    * - seward_eq, clk (the top's own registers)
      - slow
-     - 0.949
-     - 2.459
-     - 2.642
-     - seward_eq 10
+     - 0.892
+     - 2.537
+     - 2.731
+     - seward_eq 12
    * - seward_eq, clk
      - fast
-     - 0.520
-     - 1.139
-     - 1.266
-     - seward_eq 10
+     - 0.467
+     - 1.190
+     - 1.325
+     - seward_eq 12
    * - seward_eq, hclk
      - slow
-     - 1.753
-     - 1.821
-     - 1.905
-     - seward_eq 10
+     - 1.799
+     - 1.883
+     - 2.048
+     - seward_eq 12
    * - seward_eq, hclk
      - fast
-     - 0.790
-     - 0.850
-     - 0.930
-     - seward_eq 10
+     - 0.835
+     - 0.927
+     - 1.131
+     - seward_eq 12
 
-The lane figures are from ``make clock-report`` on the final database of run eq_lane 21 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"). The top's report was not run on run seward_eq 11, so the top rows are those of run seward_eq 10, on the earlier outline with the lanes of run eq_lane 18 (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"). The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
+The figures are from ``make clock-report`` on the final databases of runs eq_lane 21 (repeated to the last figure by run 23) and seward_eq 12 (records "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" and "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"). The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
 
 The chip's clock tree must meet the following:
 
@@ -298,7 +298,7 @@ The block is not signed off. The figures below come from runs eq_lane 21 and sew
    * - flat timing
      - setup -0.863 ns at the slow corner (the lane's own worst path) and hold -0.027 ns at the fast corner (the lane's A_DIN[52]). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
    * - trunk report
-     - fails on 36 short pieces on Metal2 and Metal3 in the lane, and on 14 items in the top's trunk (clock_branch_0_net, clock_branch_2_net and two repair buffers' nets)
+     - fails on 36 short pieces on Metal2 and Metal3 in the lane (run eq_lane 23), and on 21 items in the top's trunk (run seward_eq 12: clock_branch_0_net, clock_branch_2_net and two repair buffers' nets)
    * - DRC at the top
      - main rules pass with the lanes as black boxes. The kit's extra rules run in each lane's sign-off only.
    * - lane size

@@ -132,6 +132,30 @@ The slow-corner hold miss of run 12's final stage is a memory data input,
 u_snr_map.request_wdata[15]_reg into u_snr_map.u_snr_map.u_macro (library hold time 0.853 ns),
 which the repair stage's hold repair at 0.05 ns of margin did not reach.
 
+``make clock-report`` on run 12 (register clock arrival in ns, extracted)::
+
+   clock  corner registers       min      mean       max    spread
+   clk    slow        3949     0.892     2.537     2.731     1.839
+   hclk   slow         415     1.799     1.883     2.048     0.248
+   clk    fast        3949     0.467     1.190     1.325     0.858
+   hclk   fast         415     0.835     0.927     1.131     0.297
+
+``scripts/trunk_report.py`` on run 12 fails with 21 items (14 on run 11): 3 on
+clock_branch_0_net, 10 on clock_branch_2_net, and 4 each on net28060 and net28061, repair buffers'
+nets in the trunk, all short pieces on Metal2 and Metal3 away from the pins.
+
+``make flat-timing`` on runs seward_eq 12 and eq_lane 23 exits non-zero, as it must on a miss::
+
+   flat func slow: setup -0.863 ns (TNS -145.805 ns), hold 0.015 ns, pins without parasitics 0
+   flat func fast: setup 2.544 ns (TNS 0.000 ns), hold -0.027 ns, pins without parasitics 0
+   flat shift slow: setup 6.229 ns (TNS 0.000 ns), hold 0.110 ns, pins without parasitics 0
+   flat shift fast: setup 7.324 ns (TNS 0.000 ns), hold 0.032 ns, pins without parasitics 0
+
+The setup miss is the lane's own worst path (u_lane0/u_inverter.hold_valid_reg to a copy of
+u_a_gate) and the fast hold miss the lane's memory input u_maps.u_inverse.u_macro/A_DIN[52], both
+as on run 11. Flat, the memory input of u_snr_map that the top's final stage read at -0.010 ns
+has +0.015 ns of hold at the slow corner, and scan_out[9] has +0.084 ns of output setup.
+
 The IR-drop feed points of the top's sign-off configuration were listed again by
 ``scripts/strap_ends.py`` from the grid of the present die: the east points move from 6,052.6 um
 to the east edge at 6,163.96 um, and the VDD strap at 3,035.12 um, which the earlier list lacked,

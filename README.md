@@ -30,9 +30,9 @@ Open:
 - Lane setup (run eq_lane 23, flow's final stage, extracted): -0.893 ns at the slow corner, TNS -43.3 ns; hold +0.026 ns slow and -0.062 ns fast. Run 21's sign-off on the same figures read -1.530 ns (450 endpoints), through seven sg13g2_buf_1 that the repair stage strung along a copied clock gate's enable; leaving sg13g2_buf_1 out (run 22) gave a worse path through a rerouted net. The multiplier paths into u_pool and the schedule's fan-out (u_schedule.tail_at) are not changed in the RTL.
 - Lane electrical (run 21 sign-off): 233 pins over the transition limit at the slow corner, 51 at the typical and 22 at the fast corner, one output at 348 fF; four antenna nets on memory inputs (ratios 209 to 296 against 200), also four on run 23.
 - Lane clock (run 23, `make clock-report`): register clock arrival at the slow corner 1.457 to 3.050 ns, mean 2.442 ns; the aim of about 2 ns is not met.
-- Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 23 with 36 short pieces on Metal2 and Metal3 away from the pins of H-tree nets; the top's report on run seward_eq 12 is in the record.
+- Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 23 with 36 short pieces on Metal2 and Metal3 away from the pins of H-tree nets, and on run seward_eq 12 with 21 (clock_branch_0_net, clock_branch_2_net and two repair buffers' nets in the trunk).
 - Top (run seward_eq 12, flow's final stage): setup -0.078 ns at the slow corner (clk), hold -0.010 ns at the slow corner on u_snr_map.u_snr_map.u_macro (a memory data input) and +0.011 ns at the fast corner; 33,140 cells, 562,239 um2. Run 11's sign-off: setup -0.078 ns on scan_out[9] in functional mode, 22 transition pins at the slow corner, one antenna net. The levels check stays open until the lane's whole run says PASS or OPEN.
-- Flat timing (`make flat-timing`): on runs seward_eq 11 and eq_lane 21, setup -0.863 ns slow (the lane's own worst path) and hold -0.027 ns fast (a lane memory input); shift passes. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
+- Flat timing (`make flat-timing` on runs seward_eq 12 and eq_lane 23): setup -0.863 ns slow (the lane's own worst path) and hold -0.027 ns fast (a lane memory input); the top's u_snr_map memory input has +0.015 ns of hold flat, and scan_out[9] +0.084 ns of output setup; shift passes. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
 - Extra DRC rules at the top are left out there (`[decks] extra_rules = false`); each lane runs them in its own sign-off.
 - The lane is larger than planned: 65,778 logic cells synthesized against the locked plan of 60,000 (the size check passes). The die is 6,168.96 x 3,076.92 um (18.98 mm2).
 
@@ -60,7 +60,8 @@ Run eq_lane 23 is run 21's flow (commit 212274e, repair stage as at commit 58e20
 | lane setup, routed and extracted, slow corner | 0 | -0.893 ns, TNS -43.3 ns (flow, run 23); -1.530 ns at sign-off (run 21) | final stage; sign-off (open) |
 | lane hold, routed and extracted | 0 | +0.026 ns slow, -0.062 ns fast (flow, run 23); -0.030 ns fast at sign-off (run 21) | final stage; sign-off (open) |
 | top setup and hold, routed and extracted | 0 | -0.078 ns setup, hold -0.010 ns slow and +0.011 ns fast (flow, run 12); -0.078 ns setup at sign-off (run 11) | final stage; sign-off (open) |
-| flat timing, func | 0 | setup -0.863 ns slow, hold -0.027 ns fast | `make flat-timing`, runs seward_eq 11 and eq_lane 21 (open) |
+| flat timing, func | 0 | setup -0.863 ns slow, hold -0.027 ns fast | `make flat-timing`, runs seward_eq 12 and eq_lane 23 (open) |
+| register clock arrival, top, slow corner | as small as the tree allows | clk 0.892 / 2.537 / 2.731 ns, hclk 1.799 / 1.883 / 2.048 ns | `make clock-report`, run seward_eq 12 |
 | register clock arrival, lane, slow corner | about 2 ns | 1.457 / 2.442 / 3.050 ns (min / mean / max) | `make clock-report`, run eq_lane 23 |
 | detailed routing markers | none | 0 at both levels | routing and repair stages, runs eq_lane 23 and seward_eq 12 |
 | antenna nets | none | lane 4 (run 23), top 0 (run 12) | repair stage |
