@@ -259,15 +259,15 @@ The block has full scan with 16 chains, each in one clock domain. Scan shift run
      - length (flops)
    * - 3i to 3i+2 for lane i, 0 to 11
      - clk, inside u_lane0 to u_lane3
-     - 2,527, 2,528 and 2,528 in each lane
+     - 2,529, 2,529 and 2,530 in each lane
    * - 12, 13, 14
      - clk, the top
-     - equal thirds of the top's clk flops, about 1,315 each (estimate from the first synthesis)
+     - 1,314 each
    * - 15
      - hclk, the top
-     - all of the top's hclk flops, 417 (estimate from the first synthesis)
+     - all of the top's hclk flops, 415
 
-The flow stitches the chains after global placement, along a snake over bands of 50 um, and cuts each domain into chains of equal length. No chain ends on the first stage of a synchronizer. The lane chain lengths are those of the final lane netlist of run eq_lane 18 (7,583 scan flops). ``make scan-flush`` on run seward_eq 10 with four copies of that lane (34,689 scan flops) passed all 16 chains with 2,628 shift cycles per flush (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane"). The flow writes each chain's length to build/LEVEL/reports/scan_chains.txt. The lengths of runs eq_lane 21 and seward_eq 11 are not recorded, and no layout run has recorded the top's chain lengths.
+The flow stitches the chains after global placement, along a snake over bands of 50 um, and cuts each domain into chains of equal length. No chain ends on the first stage of a synchronizer. The chain lengths are those measured by ``make scan-flush`` on the final netlists of runs seward_eq 12 and eq_lane 23 (34,709 scan flops), which passed all 16 chains with 2,630 shift cycles per flush (record "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"). The flow writes each chain's length to build/LEVEL/reports/scan_chains.txt.
 
 Only the shift mode is constrained. A capture cycle (scan_en low with test_mode high) is not a mode of the constraints, so capture timing is not given.
 

@@ -156,6 +156,10 @@ u_a_gate) and the fast hold miss the lane's memory input u_maps.u_inverse.u_macr
 as on run 11. Flat, the memory input of u_snr_map that the top's final stage read at -0.010 ns
 has +0.015 ns of hold at the slow corner, and scan_out[9] has +0.084 ns of output setup.
 
+``make scan-flush`` on run 12 with four copies of run 23's lane shifts all 16 chains (2,529,
+2,529 and 2,530 flops in each lane, 1,314 in each of chains 12 to 14 and 415 in chain 15, 34,709
+scan flops) and says SCAN FLUSH PASS in 2,630 shift cycles.
+
 The IR-drop feed points of the top's sign-off configuration were listed again by
 ``scripts/strap_ends.py`` from the grid of the present die: the east points move from 6,052.6 um
 to the east edge at 6,163.96 um, and the VDD strap at 3,035.12 um, which the earlier list lacked,

@@ -14,7 +14,7 @@ Release 1.0 is not made: the design is not signed off at either level, and `sign
 
 Both levels were rebuilt from committed files on a new build machine. Run eq_lane 22 left sg13g2_buf_1 out of the repair stage and came out worse (final stage -2.650 ns against -0.893 ns, record "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"), so the repair stage takes it back, and run eq_lane 23 repeats run 21's repair stage on the same routed lane: its final stage equals run 21's to the last figure (-0.893 ns, TNS -43.3 ns, 93,881 cells, 1,367,446 um2, 4 antenna nets). Run seward_eq 12 is the top of commit 58e200b, laid out on the lane views of run 22 up to its repair stage and on those of run 23 from its final stage (the two lanes differ only inside, in their repair stages); its GDS merges run 23's lane. The RTL is frozen at commit b1b313d (specification, "RTL freeze"); the lane is synthesized from commit 0bcf6e2. Timing is not closed at either level.
 
-The last whole sign-off runs are those of runs eq_lane 21 and seward_eq 11 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"): the lane said SIGNOFF FAIL with slack, electrical and antenna open and record failed on moved figures; the top said SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. runs/signoff.csv still holds the rows of runs eq_lane 18 and seward_eq 10. Whole runs with --record on runs eq_lane 23 and seward_eq 12 were started for this commit and had not ended at landing.
+The last whole sign-off runs are those of runs eq_lane 21 and seward_eq 11 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"): the lane said SIGNOFF FAIL with slack, electrical and antenna open and record failed on moved figures; the top said SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. runs/signoff.csv still holds the rows of runs eq_lane 18 and seward_eq 10. Whole runs with --record on runs eq_lane 23 and seward_eq 12 were started; at landing the lane's had passed or left open every check but drc and record, with the same misses as run 21 (setup -1.530 ns, hold -0.030 ns fast, 233 slew pins at the slow corner, 4 antenna nets), and the top's had reached ir. The top's run FAILS its macros check: run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage, so the lane LEF in its database differs in its obstructions from run 23's, and the top must be laid out again on run 23's views. Its other figures: setup -0.092 ns at the slow corner from fft_valid to u_ingress.discards[4]_reg/D, output setup -0.058 ns on scan_out[9], hold met, 27 transition pins at the slow corner, no antenna net, and passes for design, size, structure, crossings, placement, equivalence, grid, bench, parasitics, corners, coverage, constraints, exceptions, clocks, sdc, rtl, routing, gatesim, power and IR drop.
 
 Closed:
 
@@ -22,7 +22,8 @@ Closed:
 - Top mutants 26 of 30 (control 17 of 20), lane 27 of 30 (on the bench before the requests-that-meet runs were added).
 - Both levels route with no marker from the router and no net that the extraction misses; the top's repair stage leaves no antenna net (run seward_eq 12).
 - Run eq_lane 21's whole run passes design, size, structure, placement, bench, grid, crossings, macros, equivalence, coverage, parasitics, corners, exceptions, constraints, sdc, mutants, routing, IR drop, LVS, DRC, rtl and clocks; run seward_eq 11's passes 25 checks, among them goals (die 18.98 mm2 within 19 mm2), DRC (main rules, the lanes as black boxes), LVS, IR drop, gatesim, clocks and rtl.
-- On run eq_lane 23: the scan flush passes its 3 chains (2,529, 2,529 and 2,530 flops), the long-life set-up is in force in both modes at both corners, and the routed lane fills 50.6% of its core, within the 52% that the outline was sized for.
+- On runs eq_lane 23 and seward_eq 12: the scan flush passes all 16 chains (34,709 scan flops), the long-life set-up is in force at both levels in both modes at both corners, the four-state reset simulation passes (`make xprop`), and the routed lane fills 50.6% of its core, within the 52% that the outline was sized for.
+- Top antennas: run seward_eq 12's repair stage leaves no antenna net, and its sign-off antenna check finds none, so the top's antenna row was removed from `signoff/pending`.
 - Hand-off views: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF and the func and shift SDC at three corners of both levels, with a long-life table and a manifest, were written into build/handoff from runs eq_lane 23 and seward_eq 12 (`make handoff-copy`, record "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"). `make handoff` first brings both levels up to date and then does the same.
 
 Open:
