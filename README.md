@@ -14,7 +14,7 @@ Release 1.0 is not made: the design is not signed off at either level, and `sign
 
 Both levels were rebuilt from committed files on a new build machine. Run eq_lane 22 left sg13g2_buf_1 out of the repair stage and came out worse (final stage -2.650 ns against -0.893 ns, record "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"), so the repair stage takes it back, and run eq_lane 23 repeats run 21's repair stage on the same routed lane: its final stage equals run 21's to the last figure (-0.893 ns, TNS -43.3 ns, 93,881 cells, 1,367,446 um2, 4 antenna nets). Run seward_eq 12 is the top of commit 58e200b, laid out on the lane views of run 22 up to its repair stage and on those of run 23 from its final stage (the two lanes differ only inside, in their repair stages); its GDS merges run 23's lane. The RTL is frozen at commit b1b313d (specification, "RTL freeze"); the lane is synthesized from commit 0bcf6e2. Timing is not closed at either level.
 
-The last whole sign-off runs are those of runs eq_lane 21 and seward_eq 11 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"): the lane said SIGNOFF FAIL with slack, electrical and antenna open and record failed on moved figures; the top said SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. runs/signoff.csv still holds the rows of runs eq_lane 18 and seward_eq 10. Whole runs with --record on runs eq_lane 23 and seward_eq 12 were started; at landing the lane's had passed or left open every check but drc and record, with the same misses as run 21 (setup -1.530 ns, hold -0.030 ns fast, 233 slew pins at the slow corner, 4 antenna nets), and the top's had reached ir. The top's run FAILS its macros check: run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage, so the lane LEF in its database differs in its obstructions from run 23's, and the top must be laid out again on run 23's views. Its other figures: setup -0.092 ns at the slow corner from fft_valid to u_ingress.discards[4]_reg/D, output setup -0.058 ns on scan_out[9], hold met, 27 transition pins at the slow corner, no antenna net, and passes for design, size, structure, crossings, placement, equivalence, grid, bench, parasitics, corners, coverage, constraints, exceptions, clocks, sdc, rtl, routing, gatesim, power and IR drop.
+The last whole sign-off runs are those of runs eq_lane 21 and seward_eq 11 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"): the lane said SIGNOFF FAIL with slack, electrical and antenna open and record failed on moved figures; the top said SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. runs/signoff.csv holds the lane's rows of run eq_lane 23 and the top's of run seward_eq 10. Whole runs with --record on runs eq_lane 23 and seward_eq 12 were started; the lane's says SIGNOFF OPEN (25 checks pass, DRC with the extra rules among them; slack, electrical and antenna are open and in `signoff/pending`, with the same misses as run 21: setup -1.530 ns, hold -0.030 ns fast, 233 slew pins at the slow corner, 4 antenna nets) and wrote the lane's rows of runs/signoff.csv; the top's had reached ir at landing and wrote no row. The top's run FAILS its macros check: run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage, so the lane LEF in its database differs in its obstructions from run 23's, and the top must be laid out again on run 23's views. Its other figures: setup -0.092 ns at the slow corner from fft_valid to u_ingress.discards[4]_reg/D, output setup -0.058 ns on scan_out[9], hold met, 27 transition pins at the slow corner, no antenna net, and passes for design, size, structure, crossings, placement, equivalence, grid, bench, parasitics, corners, coverage, constraints, exceptions, clocks, sdc, rtl, routing, gatesim, power and IR drop.
 
 Closed:
 
