@@ -86,6 +86,12 @@ Own checks on run 23:
 - ``scripts/die_outline.py``: the routed lane fills 50.6% of its core of 1,487.52 x 2,615.76 um,
   within the 52% that the outline was sized for.
 
+``signoff run signoff/eq_lane.toml -j 7 --record`` on run 23 says SIGNOFF OPEN: 25 checks pass,
+among them DRC with the extra rules (4,734 s), LVS, IR drop, gatesim and mutants, and slack,
+electrical and antenna are open with the figures of run 21 (setup -1.530 ns, 450 endpoints; hold
+-0.030 ns fast; 233 transition pins at the slow corner; 4 antenna nets). It wrote the lane's rows
+of runs/signoff.csv.
+
 Top run 12
 ----------
 

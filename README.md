@@ -14,7 +14,7 @@ Release 1.0 is not made: the design is not signed off at either level, and `sign
 
 Both levels were rebuilt from committed files on a new build machine. Run eq_lane 22 left sg13g2_buf_1 out of the repair stage and came out worse (final stage -2.650 ns against -0.893 ns, record "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"), so the repair stage takes it back, and run eq_lane 23 repeats run 21's repair stage on the same routed lane: its final stage equals run 21's to the last figure (-0.893 ns, TNS -43.3 ns, 93,881 cells, 1,367,446 um2, 4 antenna nets). Run seward_eq 12 is the top of commit 58e200b, laid out on the lane views of run 22 up to its repair stage and on those of run 23 from its final stage (the two lanes differ only inside, in their repair stages); its GDS merges run 23's lane. The RTL is frozen at commit b1b313d (specification, "RTL freeze"); the lane is synthesized from commit 0bcf6e2. Timing is not closed at either level.
 
-The last whole sign-off runs are those of runs eq_lane 21 and seward_eq 11 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"): the lane said SIGNOFF FAIL with slack, electrical and antenna open and record failed on moved figures; the top said SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. runs/signoff.csv holds the lane's rows of run eq_lane 23 and the top's of run seward_eq 10. Whole runs with --record on runs eq_lane 23 and seward_eq 12 were started; the lane's says SIGNOFF OPEN (25 checks pass, DRC with the extra rules among them; slack, electrical and antenna are open and in `signoff/pending`, with the same misses as run 21: setup -1.530 ns, hold -0.030 ns fast, 233 slew pins at the slow corner, 4 antenna nets) and wrote the lane's rows of runs/signoff.csv; the top's had reached ir at landing and wrote no row. The top's run FAILS its macros check: run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage, so the lane LEF in its database differs in its obstructions from run 23's, and the top must be laid out again on run 23's views. Its other figures: setup -0.092 ns at the slow corner from fft_valid to u_ingress.discards[4]_reg/D, output setup -0.058 ns on scan_out[9], hold met, 27 transition pins at the slow corner, no antenna net, and passes for design, size, structure, crossings, placement, equivalence, grid, bench, parasitics, corners, coverage, constraints, exceptions, clocks, sdc, rtl, routing, gatesim, power and IR drop.
+The whole sign-off runs before these were those of runs eq_lane 21 and seward_eq 11 (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline"): the lane said SIGNOFF FAIL with slack, electrical and antenna open and record failed on moved figures; the top said SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. runs/signoff.csv holds the lane's rows of run eq_lane 23 and the top's of run seward_eq 10. Whole runs with --record on runs eq_lane 23 and seward_eq 12 were started; the lane's says SIGNOFF OPEN (25 checks pass, DRC with the extra rules among them; slack, electrical and antenna are open and in `signoff/pending`, with the same misses as run 21: setup -1.530 ns, hold -0.030 ns fast, 233 slew pins at the slow corner, 4 antenna nets) and wrote the lane's rows of runs/signoff.csv; the top's had reached ir at landing and wrote no row. The top's run FAILS its macros check: run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage, so the lane LEF in its database differs in its obstructions from run 23's, and the top must be laid out again on run 23's views. Its other figures: setup -0.092 ns at the slow corner from fft_valid to u_ingress.discards[4]_reg/D, output setup -0.058 ns on scan_out[9], hold met, 27 transition pins at the slow corner, no antenna net, and passes for design, size, structure, crossings, placement, equivalence, grid, bench, parasitics, corners, coverage, constraints, exceptions, clocks, sdc, rtl, routing, gatesim, power and IR drop.
 
 Closed:
 
@@ -32,7 +32,7 @@ Open:
 - Lane electrical (run 21 sign-off): 233 pins over the transition limit at the slow corner, 51 at the typical and 22 at the fast corner, one output at 348 fF; four antenna nets on memory inputs (ratios 209 to 296 against 200), also four on run 23.
 - Lane clock (run 23, `make clock-report`): register clock arrival at the slow corner 1.457 to 3.050 ns, mean 2.442 ns; the aim of about 2 ns is not met.
 - Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 23 with 36 short pieces on Metal2 and Metal3 away from the pins of H-tree nets, and on run seward_eq 12 with 21 (clock_branch_0_net, clock_branch_2_net and two repair buffers' nets in the trunk).
-- Top (run seward_eq 12, flow's final stage): setup -0.078 ns at the slow corner (clk), hold -0.010 ns at the slow corner on u_snr_map.u_snr_map.u_macro (a memory data input) and +0.011 ns at the fast corner; 33,140 cells, 562,239 um2. Run 11's sign-off: setup -0.078 ns on scan_out[9] in functional mode, 22 transition pins at the slow corner, one antenna net. The levels check stays open until the lane's whole run says PASS or OPEN.
+- Top (run seward_eq 12, flow's final stage): setup -0.078 ns at the slow corner (clk), hold -0.010 ns at the slow corner on u_snr_map.u_snr_map.u_macro (a memory data input) and +0.011 ns at the fast corner; 33,140 cells, 562,239 um2. Run 11's sign-off: setup -0.078 ns on scan_out[9] in functional mode, 22 transition pins at the slow corner, one antenna net. The lane's whole run now says OPEN, which the top's levels check accepts, so the levels row was taken out of `signoff/pending`; no top run has judged it yet.
 - Flat timing (`make flat-timing` on runs seward_eq 12 and eq_lane 23): setup -0.863 ns slow (the lane's own worst path) and hold -0.027 ns fast (a lane memory input); the top's u_snr_map memory input has +0.015 ns of hold flat, and scan_out[9] +0.084 ns of output setup; shift passes. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
 - Extra DRC rules at the top are left out there (`[decks] extra_rules = false`); each lane runs them in its own sign-off.
 - The lane is larger than planned: 65,778 logic cells synthesized against the locked plan of 60,000 (the size check passes). The die is 6,168.96 x 3,076.92 um (18.98 mm2).
