@@ -32,7 +32,7 @@ Open:
 - Lane electrical (run 21 sign-off): 233 pins over the transition limit at the slow corner, 51 at the typical and 22 at the fast corner, one output at 348 fF; four antenna nets on memory inputs (ratios 209 to 296 against 200), also four on run 23.
 - Lane clock (run 23, `make clock-report`): register clock arrival at the slow corner 1.457 to 3.050 ns, mean 2.442 ns; the aim of about 2 ns is not met.
 - Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 23 with 36 short pieces on Metal2 and Metal3 away from the pins of H-tree nets, and on run seward_eq 12 with 21 (clock_branch_0_net, clock_branch_2_net and two repair buffers' nets in the trunk).
-- Top (run seward_eq 12, flow's final stage): setup -0.078 ns at the slow corner (clk), hold -0.010 ns at the slow corner on u_snr_map.u_snr_map.u_macro (a memory data input) and +0.011 ns at the fast corner; 33,140 cells, 562,239 um2. Run 11's sign-off: setup -0.078 ns on scan_out[9] in functional mode, 22 transition pins at the slow corner, one antenna net. The lane's whole run now says OPEN, which the top's levels check accepts, so the levels row was taken out of `signoff/pending`; no top run has judged it yet.
+- Top (run seward_eq 12, flow's final stage): setup -0.078 ns at the slow corner (clk), hold -0.010 ns at the slow corner on u_snr_map.u_snr_map.u_macro (a memory data input) and +0.011 ns at the fast corner; 33,140 cells, 562,239 um2. Run 11's sign-off: setup -0.078 ns on scan_out[9] in functional mode, 22 transition pins at the slow corner, one antenna net. The lane's whole run now says OPEN, which leaves the top's levels check open until the lane says PASS.
 - Flat timing (`make flat-timing` on runs seward_eq 12 and eq_lane 23): setup -0.863 ns slow (the lane's own worst path) and hold -0.027 ns fast (a lane memory input); the top's u_snr_map memory input has +0.015 ns of hold flat, and scan_out[9] +0.084 ns of output setup; shift passes. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
 - Extra DRC rules at the top are left out there (`[decks] extra_rules = false`); each lane runs them in its own sign-off.
 - The lane is larger than planned: 65,778 logic cells synthesized against the locked plan of 60,000 (the size check passes). The die is 6,168.96 x 3,076.92 um (18.98 mm2).
