@@ -1,11 +1,12 @@
 TRUNK_NDR := build/longlife/trunk_ndr.tcl
 
-.PHONY: cts global-route route eco
+.PHONY: cts global-route route eco eco-size
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+eco-size: $(BUILD)/5_3_eco_size.odb
 
 # the trunk rule is written together with the long-life file
 $(TRUNK_NDR): $(LONGLIFE) ;
@@ -41,4 +42,13 @@ $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sha
 
 $(BUILD)/stamps/eco.sha: $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/droute.tcl \
 		flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
+	$(hash_inputs)
+
+# driver sizing on the repaired database, with the parasitics of its own wires
+$(BUILD)/5_3_eco_size.odb: $(BUILD)/stamps/eco_size.sha
+	$(call run_stage,EXTRACT_SOURCE=5_eco EXTRACT_OUT=5_3_size_input $(OPENROAD) flow/lib/extract.tcl,5_3_size_input)
+	$(call run_stage,$(OPENROAD) flow/lib/eco_size.tcl,5_3_eco_size)
+
+$(BUILD)/stamps/eco_size.sha: $(BUILD)/5_eco.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco_size.tcl \
+		flow/lib/droute.tcl flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
