@@ -69,14 +69,14 @@ $(BUILD)/3_1_place_gp.odb: $(BUILD)/stamps/global_place.sha
 	$(call run_stage,$(OPENROAD) flow/lib/global_place.tcl,3_1_place_gp)
 
 $(BUILD)/stamps/global_place.sha: $(BUILD)/2_floorplan.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/scan.tcl \
-		flow/lib/global_place.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) FORCE
+		flow/lib/global_place.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
 	$(call run_stage,$(OPENROAD) flow/lib/place.tcl,3_place)
 
 $(BUILD)/stamps/place.sha: $(BUILD)/3_1_place_gp.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/place.tcl flow/lib/estimates.tcl \
-		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) FORCE
+		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
 
 # views of a hardened level for the level above, one corner a session

@@ -313,3 +313,8 @@ Pre-route setup margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Placement and the clock stage repair setup to 0.3 ns of slack (``preroute_setup_margin`` in flow/lib/estimates.tcl), and the SDC is unchanged. The placement estimate reads the worst endpoints better than the extraction does, because the routes of long nets run 12 to 26% longer than their Steiner trees. With the wire RC fitted to the extraction of run eq_lane 19 the worst endpoint still reads 0.84 ns better than extracted and the worst 300 read 0.22 ns better on average (record "eq_lane, placement parasitic estimates against extraction"). The margin covers that mean. A margin sized for the worst endpoint would send the repair after more than 1,600 endpoints that route with slack. Global route, the routed repair stage and sign-off repair and judge against zero.
+
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two stages repair the routed database, each with the parasitics extracted from its own wires, and neither changes the SDC. The repair stage (flow/lib/eco.tcl) runs design repair, setup repair and hold repair with 15% electrical margins, 0.05 ns of setup margin and 0.05 ns of hold margin, because sign-off's extraction reads about 1.12 times the flow's. The buffers that it inserts have no extracted load, so it sizes them on placement estimates, and detailed routing lays some of their nets around congestion at more length than estimated. The sizing stage (flow/lib/eco_size.tcl, ``make eco-size``) follows it. It extracts the repaired database again and gives each driver of a net over the transition or capacitance limit the next larger size of its own function, in up to four rounds, against the data transition limit less 15%. It then repairs setup by sizing alone, with a 0.05 ns margin, and hold with a 0.05 ns margin. Sizing changes no net, so every wire keeps its extracted RC and the sizes are chosen on real loads. A driver whose function has no larger size in the kit (sg13g2_nand3_1, sg13g2_o21ai_1, sg13g2_xor2_1, sg13g2_xnor2_1, sg13g2_dlygate4sd3_1 and the largest flip-flops among them) keeps its net's violation. Only the nets of new, resized or moved cells, the signal nets on block and macro pins and the trunk nets are routed again. The figures of each run are in its record.
