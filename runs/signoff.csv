@@ -2,18 +2,18 @@ name,figure,value
 eq_lane,bench_accept_cycles,3840
 eq_lane,bench_latency_cycles,42
 eq_lane,bench_symbol_cycles,3880
-eq_lane,cell_area_um2,1.36745e+06
+eq_lane,cell_area_um2,1.36889e+06
 eq_lane,core_area_um2,3.891e+06
 eq_lane,die_area_um2,3.92742e+06
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,5
-eq_lane,hold_slack_ns,-0.0302
+eq_lane,hold_slack_ns,0.024988
 eq_lane,period_ns,8.695
-eq_lane,power_mw,40.4241
-eq_lane,setup_slack_ns,-1.52987
+eq_lane,power_mw,40.4306
+eq_lane,setup_slack_ns,-1.1158
 eq_lane,synth_cells,65778
 eq_lane,timed_endpoints,32033
-eq_lane,wire_length_um,6.50213e+06
+eq_lane,wire_length_um,6.49091e+06
 seward_eq,bench_accept_cycles,3840
 seward_eq,bench_latency_cycles,42
 seward_eq,bench_symbol_cycles,3880
