@@ -24,6 +24,7 @@ TARGETS = {
         "chains": {"clk": 3, "hclk": 1},
         "pin_sides": {"fft_*": "north", "llr_*": "north", "clk": "north", "rst_n": "north",
                       "ahb_*": "west", "hclk": "west", "hresetn": "west", "zc_*": "west",
+                      **{f"scan_{port}[[]{chain}[]]": "east" for port in ("in", "out") for chain in range(6, 12)},
                       "scan_*": "west", "test_*": "west"},
         "supply_layer": "TopMetal2",
     },
@@ -277,9 +278,10 @@ def pin_centre(block, name, micron):
 
 
 def check_pin_order(block, tcl_list, die, micron):
-    """The north and west pins stand in the order of the pin-order file."""
+    """The north, west and east pins stand in the order of the pin-order file."""
     middle = (die[0] + die[2]) / 2
-    for group, axis, side in (("fft_pins", 0, "west"), ("llr_pins", 0, "east"), ("west_pins", 1, None)):
+    for group, axis, side in (("fft_pins", 0, "west"), ("llr_pins", 0, "east"), ("west_pins", 1, None),
+                              ("east_pins", 1, None)):
         names = tcl_list(group)
         places = [pin_centre(block, name, micron) for name in names]
         if None in places:
