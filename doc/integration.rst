@@ -50,7 +50,7 @@ The manifest has one line per file with the view, the command that made it and i
 Outline and pins
 ----------------
 
-The flow builds a die of 6,168.96 x 3,076.92 um (18.98 mm2, which is also sign-off's figure for run seward_eq 11). The core is inset 30.24 um at the sides and 15.12 um at the top and bottom. The four lanes (1,497.12 x 2,623.32 um each, R0) stand on the south edge of the core with 40 um channels between them, and the top's logic and its three memories fill the band above them. The chip must not route over the block on Metal1 to Metal5, because the block uses them for signals, and TopMetal1 and TopMetal2 carry the block's supply.
+The flow builds a die of 6,168.96 x 3,076.92 um (18.98 mm2, which is also sign-off's figure for runs seward_eq 11 to 15). The core is inset 30.24 um at the sides and 15.12 um at the top and bottom. The four lanes (1,497.12 x 2,623.32 um each, R0) stand on the south edge of the core with 40 um channels between them, and the top's logic and its three memories fill the band above them. The chip must not route over the block on Metal1 to Metal5, because the block uses them for signals, and TopMetal1 and TopMetal2 carry the block's supply.
 
 .. list-table::
    :header-rows: 1
@@ -142,42 +142,42 @@ Register clock arrival after the pin (extracted, ns):
      - run
    * - eq_lane, clk (from the lane's clk pin)
      - slow
-     - 1.457
-     - 2.442
-     - 3.050
-     - eq_lane 21
+     - 1.454
+     - 2.441
+     - 3.068
+     - eq_lane 24
    * - eq_lane, clk
      - fast
-     - 0.683
+     - 0.679
      - 1.104
-     - 1.427
-     - eq_lane 21
+     - 1.416
+     - eq_lane 24
    * - seward_eq, clk (the top's own registers)
      - slow
-     - 0.892
-     - 2.537
-     - 2.731
-     - seward_eq 12
+     - 0.921
+     - 2.455
+     - 2.654
+     - seward_eq 15
    * - seward_eq, clk
      - fast
-     - 0.467
-     - 1.190
-     - 1.325
-     - seward_eq 12
+     - 0.499
+     - 1.146
+     - 1.264
+     - seward_eq 15
    * - seward_eq, hclk
      - slow
-     - 1.799
-     - 1.883
-     - 2.048
-     - seward_eq 12
+     - 1.648
+     - 1.794
+     - 1.864
+     - seward_eq 15
    * - seward_eq, hclk
      - fast
-     - 0.835
-     - 0.927
-     - 1.131
-     - seward_eq 12
+     - 0.733
+     - 0.823
+     - 0.913
+     - seward_eq 15
 
-The figures are from ``make clock-report`` on the final databases of runs eq_lane 21 (repeated to the last figure by run 23) and seward_eq 12 (records "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" and "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"). The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
+The figures are from ``make clock-report`` on the final databases of runs eq_lane 24 and seward_eq 15 (record "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)"). The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
 
 The chip's clock tree must meet the following:
 
@@ -242,7 +242,7 @@ Every budget counts from the mean clock arrival at the registers behind the port
      - 0
      - 1
 
-The scan ports are timed in functional mode too, with the budget of their chain's domain, because the scan flops' scan inputs have setup arcs whatever scan_en holds. The budgets are met at sign-off on run seward_eq 11 except on scan_out[9] (see Known limits).
+The scan ports are timed in functional mode too, with the budget of their chain's domain, because the scan flops' scan inputs have setup arcs whatever scan_en holds. The budgets are met at sign-off on run seward_eq 15. With the chains of lanes 2 and 3 ending on the west edge, lane 3's chain end crossed 5.5 mm of the band and missed its output budget by 0.043 ns on run seward_eq 14, so their scan ports stand on the east edge.
 
 Power
 -----
@@ -274,14 +274,14 @@ The block has full scan with 16 chains, each in one clock domain. Scan shift run
      - hclk, the top
      - all of the top's hclk flops, 415
 
-The flow stitches the chains after global placement, along a snake over bands of 50 um, and cuts each domain into chains of equal length. No chain ends on the first stage of a synchronizer. The chain lengths are those measured by ``make scan-flush`` on the final netlists of runs seward_eq 12 and eq_lane 23 (34,709 scan flops), which passed all 16 chains with 2,630 shift cycles per flush (record "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated"). The flow writes each chain's length to build/LEVEL/reports/scan_chains.txt.
+The flow stitches the chains after global placement, along a snake over bands of 50 um, and cuts each domain into chains of equal length. No chain ends on the first stage of a synchronizer. The chain lengths are those measured by ``make scan-flush`` on the final netlists of runs seward_eq 15 and eq_lane 24 (34,709 scan flops), which passed all 16 chains with 2,630 shift cycles per flush (record "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)"). The flow writes each chain's length to build/LEVEL/reports/scan_chains.txt.
 
 Only the shift mode is constrained. A capture cycle (scan_en low with test_mode high) is not a mode of the constraints, so capture timing is not given.
 
 Known limits
 ------------
 
-The block is not signed off. The figures below come from runs eq_lane 21 and seward_eq 11 unless another run is named, and they will change with later runs. signoff/pending holds the measured misses with their figures.
+The block is not signed off. The figures below come from the whole sign-off runs on runs eq_lane 24 and seward_eq 15 unless another run is named, and they will change with later runs. signoff/pending holds the measured misses with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -289,30 +289,28 @@ The block is not signed off. The figures below come from runs eq_lane 21 and sew
    * - item
      - state
    * - lane setup
-     - -1.530 ns at the slow corner at sign-off (450 endpoints, TNS -132.4 ns), from u_inverter.hold_valid_reg to a copy of a clock gate through seven sg13g2_buf_1 that the repair stage placed. The repair stage now leaves sg13g2_buf_1 out, but has not finished a whole run.
+     - -1.116 ns at the slow corner (273 of 15,853 endpoints, TNS -73.0 ns), from u_inverter.d1_value[18]_reg into u_pool.g_mult[3].u_mult.b_q[10]_reg, whose capture clock arrives about 1.4 ns before its launch clock. The other misses are in u_pool's multipliers, u_detector's stream rows, u_tracker's error registers and u_inverter.
    * - lane hold
-     - -0.030 ns at the fast corner, u_maps.u_inverse.u_macro/A_DIN[52]
-   * - lane transition and load
-     - 233 pins over 0.8 ns at the slow corner (worst 2.286 ns), 51 at typical, 22 at fast, and one output at 348.2 fF against 300 fF
+     - met in both modes at every corner (+0.025 ns at the fast corner)
+   * - lane transition
+     - 139 pins over 0.8 ns at the slow corner (worst 1.92 ns), 30 at typical and 10 at fast, on drivers whose function has only one size in the kit; no capacitance or fanout pin over
    * - lane antenna
-     - 4 nets on memory inputs, ratios 209.4 to 296.2 against 200
+     - 2 nets at the test enables of two copied clock gates, ratios 248.2 and 249.3 against 200
    * - lane clock
-     - register arrival 1.457 to 3.050 ns at the slow corner, above the aim of about 2 ns
-   * - top setup
-     - -0.078 ns from u_lane3/scan_out[0] to scan_out[9] in functional mode, 1 of 197 outputs
-   * - top transition and antenna
-     - 22 pins over 0.8 ns at the slow corner (worst 1.328 ns), 10 at typical, 9 at fast, and one antenna net (ratio 281.6)
+     - register arrival 1.454 to 3.068 ns at the slow corner, above the aim of about 2 ns
+   * - top timing
+     - setup (+0.208 ns) and hold (+0.072 ns) met in both modes at every corner
+   * - top transition
+     - 10 pins over 0.8 ns at the slow corner (worst 1.188 ns), 2 at typical and 2 at fast; no antenna net
    * - flat timing
-     - setup -0.863 ns at the slow corner (the lane's own worst path) and hold -0.027 ns at the fast corner (the lane's A_DIN[52]). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
+     - setup -0.737 ns at the slow corner in func mode (lane 0's own multiplier operand path, TNS -63.6 ns); hold met at every corner (+0.065 ns worst). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
    * - trunk report
-     - fails on 36 short pieces on Metal2 and Metal3 in the lane (run eq_lane 23), and on 21 items in the top's trunk (run seward_eq 12: clock_branch_0_net, clock_branch_2_net and two repair buffers' nets)
+     - fails on 33 short pieces on Metal2 and Metal3 in the lane (run eq_lane 24) and on 16 items in the top's trunk (run seward_eq 15); on the top, 1 item stands on the routed database before the repair stages and 14 after the repair stage, which routes the trunk nets again
    * - DRC at the top
      - main rules pass with the lanes as black boxes. The kit's extra rules run in each lane's sign-off only.
    * - lane size
      - 65,778 logic cells synthesized against the planned 60,000 (within the size check)
    * - hand-off views
-     - written from runs eq_lane 23 and seward_eq 12, whose sign-off runs had not ended when the views were written. The top of run 12 was laid out on the lane views of run eq_lane 22 up to its repair stage and on those of run 23 from its final stage. The two lanes differ only inside, in their repair stages.
-   * - IR-drop feed points
-     - run seward_eq 11 was judged with feed points from the earlier outline (6,057.60 um wide), whose east points lay 116 um inside the present east edge, and without the VDD strap at y = 3,035.12 um. The list now comes from the present grid, with both ends of all 76 VDD and 77 VSS straps. Run seward_eq 12 is the first to be judged with it.
+     - written from runs eq_lane 24 and seward_eq 15
 
-The lane's whole sign-off run says SIGNOFF FAIL on slack, electrical and antenna, and on its record check because the figures moved from those of run eq_lane 18. The top's whole run says SIGNOFF FAIL on its record check alone, with slack, electrical, antenna and levels open. The top passes 25 checks, among them goals, DRC, LVS, IR drop, gate-level simulation and equivalence.
+The lane's whole sign-off run says SIGNOFF OPEN, with slack, electrical and antenna open. The top's whole run says SIGNOFF OPEN, with electrical and levels (the lane's verdict) open. The top passes 28 checks, among them slack, goals, DRC, LVS, IR drop, gate-level simulation and equivalence.

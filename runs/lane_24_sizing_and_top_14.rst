@@ -1,6 +1,9 @@
 Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)
 ======================================================================================================
 
+This record also covers run seward_eq 15, the top with the scan ports of lanes 2 and 3 moved to
+the east edge of the band (last section).
+
 Cause
 -----
 
@@ -131,3 +134,158 @@ The lane's whole sign-off run on run 24 (``signoff run signoff/eq_lane.toml --re
 940eda5) says SIGNOFF OPEN: 25 checks pass, DRC with the extra rules (3,964 s), LVS, IR drop,
 gatesim, mutants and rtl among them, and antenna, slack and electrical are open, each in
 signoff/pending. It wrote the lane's rows of runs/signoff.csv.
+
+Top
+---
+
+Run seward_eq 13 is the top of commit 6d23706 laid out again on the views of run eq_lane 23, so
+that its database holds the LEF of the lane that its GDS merges (run 12's held run 22's, and
+sign-off's macros check failed on it). It was overtaken by run 24 before its sign-off and is
+kept only as a figure: final stage -0.096 ns setup, hold +0.124 / +0.047 ns, 33,166 cells,
+562,390 um2, 18 electrical pins, 1 antenna net.
+
+Run seward_eq 14 is the top of commit 62b9cec on the views of run eq_lane 24, with the sizing
+stage. Its first start reused the placement of run 13, because the global placement and
+placement stamps did not hash the lane's views although their repairs read the lane's timing;
+the stamps were corrected (commit 62b9cec) and the run was started again from global placement.
+
+Stage times (s): global placement 216, placement 103, clock tree 330, global route 140, detailed
+route 1,518, extraction 33, repair stage 953, extraction 24, sizing stage 777, final 104, GDS 23.
+The sizing stage resized 15 drivers in its first round (47 pins over the tightened limits),
+none in its second, and inserted 3 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner unless noted
+     - run seward_eq 12
+     - run seward_eq 14
+   * - flow's final stage, setup / hold slow / hold fast
+     - -0.078 / -0.010 / +0.011 ns
+     - -0.013 / +0.084 / +0.052 ns
+   * - sign-off setup (func)
+     - -0.092 ns (fft_valid to u_ingress.discards[4]_reg/D)
+     - met apart from the output below
+   * - sign-off output setup (func)
+     - -0.058 ns (scan_out[9])
+     - -0.043 ns (scan_out[9], 1 of 197 outputs)
+   * - sign-off hold, worst over modes and corners
+     - met
+     - +0.075 ns
+   * - sign-off transition pins slow / typical / fast
+     - 27 / 8 / 4
+     - 15 / 4 / 0
+   * - antenna nets
+     - 0
+     - 0
+   * - cells / cell area
+     - 33,140 / 562,239 um2
+     - 33,117 / 563,083 um2
+   * - sign-off macros check
+     - FAIL (lane LEF of run 22)
+     - PASS
+
+Its whole sign-off run (``signoff run signoff/seward_eq.toml --record``, 1,747 s) says SIGNOFF OPEN:
+27 checks pass, macros, antenna, DRC (main rules, lanes as black boxes), LVS, IR drop, gatesim,
+mutants and goals among them; open are slack, electrical and levels (the lane's OPEN). It wrote
+the top's rows of runs/signoff.csv.
+
+The output that misses, from sign-off's report::
+
+     1   18.6389    0.0376    0.2710    1.0696 ^ clock_drop_3/X (sg13g2_buf_16)
+     1   20.1624    0.1361    4.3475    5.4183 ^ u_lane3/scan_out[0] (eq_lane)
+     1   96.5310    0.0968    0.2198    5.6381 ^ place24929/X (sg13g2_buf_8)
+     ... eight sg13g2_buf_16 westwards along the band ...
+     1   22.7407    0.0307    0.1107    8.0146 ^ output27104/X (sg13g2_buf_16)
+                    0.0307    0.0014    8.0159 ^ scan_out[9] (out)
+                                       -0.0426   slack (VIOLATED)
+
+The scan pins stood on the west edge of the band (scan_out[9] at 1.0, 2,682.76 um), and lane 3
+is the easternmost lane, so the chain's end crossed 5.5 mm of the band: 2.6 ns of the top's wire
+after the lane's 4.35 ns clock-to-output.
+
+Own checks on runs seward_eq 14 and eq_lane 24: scan flush PASS (16 chains, 2,630 shift cycles);
+``make xprop`` PASS; long-life read-back PASS; ``make clock-report`` slow corner clk 0.933 /
+2.522 / 2.731 ns, hclk 1.847 / 1.928 / 2.097 ns; trunk report FAIL with 21 items; flat timing
+FAIL: func slow setup -0.737 ns (TNS -63.6 ns) on lane 0's own multiplier operand path, hold met
+flat at every corner (+0.065 ns worst, fast), scan_out[9] +0.099 ns flat.
+
+Trunk report excerpts (``scripts/trunk_report.py`` on the final databases; both fail)::
+
+   eq_lane, run 24 (33 failures, 36 on run 23):
+   FAIL: clock_h00011_1_net: 5.7 um on Metal2 away from its pins
+   FAIL: clock_h00100_1_net: 10.8 um on Metal3 away from its pins
+   FAIL: clock_h0010_1_net: 26.2 um on Metal2 away from its pins
+   trunk report: 33 failures
+
+   seward_eq, run 14 (21 failures):
+   FAIL: clock_branch_0_net: 9.3 um on Metal3 away from its pins
+   FAIL: clock_branch_2_net: 463.4 um on Metal3 away from its pins
+   FAIL: clock_branch_2_net: 187.4 um on Metal1 away from its pins
+   FAIL: clock_root_net: 11.2 um on Metal3 away from its pins
+   trunk report: 21 failures
+
+The top's clock_branch_2_net leaves Metal4 and Metal5 for 463 um on Metal3 and 187 um on Metal1.
+Both repair stages on the routed database take the trunk nets' wires away and route them again
+whole. On run seward_eq 15 (last section) the report finds 1 item on the routed database before
+them, 14 after the repair stage and 16 after the sizing stage.
+
+Top with the eastern lanes' scan ports on the east edge (run seward_eq 15)
+---------------------------------------------------------------------------
+
+The scan ports of chains 6 to 11 (lanes 2 and 3) moved from the west edge of the band to its
+east edge, on Metal3 at the same pitch, south to north from 20 um above the band's south edge
+(commit c69446b: flow/seward_eq/pin_order.tcl, flow/seward_eq/pins.tcl and the floorplan check,
+which passed on the placed database). Run seward_eq 15 is that flow on the views of run eq_lane
+24, at 8 threads, built in a folder of its own while run 14 was signed off. Stage times (s):
+global placement 150, placement 75, clock tree 266, global route 138 (overflow 44), detailed
+route 1,472, extraction 34, repair stage 847, extraction 28, sizing stage 1,583, final 170, GDS
+33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner unless noted
+     - run seward_eq 14
+     - run seward_eq 15
+   * - global route, after its setup repair
+     - -0.058 ns
+     - +0.156 ns
+   * - flow's final stage, setup / hold slow / hold fast
+     - -0.013 / +0.084 / +0.052 ns
+     - +0.412 / +0.052 / +0.049 ns
+   * - flow's final stage, electrical pins
+     - 4
+     - 2
+   * - sign-off setup, worst over modes and corners
+     - -0.043 ns (scan_out[9])
+     - +0.208 ns
+   * - sign-off hold, worst over modes and corners
+     - +0.075 ns
+     - +0.072 ns
+   * - antenna nets, routing markers
+     - 0, 0
+     - 0, 0
+   * - cells / cell area
+     - 33,117 / 563,083 um2
+     - 33,051 / 559,389 um2
+
+The first whole sign-off run on run 15 found nothing failing under the top's slack row of
+signoff/pending and failed the check for that reason, so the row was removed (commit after
+c69446b) and the run was started again.
+
+The trunk report on run 15 fails with 16 items, against 1 on the routed database before the
+repair stage (5_route.odb) and 14 after it (5_eco.odb): the trunk pieces off Metal4 and Metal5
+come from the repair stages' reroute of the trunk nets. ``make clock-report`` slow corner: clk
+0.921 / 2.455 / 2.654 ns, hclk 1.648 / 1.794 / 1.864 ns.
+
+Own checks on runs seward_eq 15 and eq_lane 24: scan flush PASS (16 chains, 34,709 scan flops,
+2,630 shift cycles; the Verilator build took 2,045 s); long-life read-back PASS; flat timing FAIL
+only on func setup at the slow corner, -0.737 ns (TNS -63.6 ns) on lane 0's own multiplier
+operand path, with hold met flat at every corner (+0.065 ns worst) and shift met.
+
+Its whole sign-off run (``signoff run signoff/seward_eq.toml --record``, 2,121 s) says SIGNOFF
+OPEN: 28 checks pass, slack, antenna, macros, DRC (main rules, lanes as black boxes), LVS, IR
+drop, gatesim, mutants and goals among them; open are electrical (10 / 2 / 2 transition pins at
+the slow / typical / fast corner, worst _20858_/A0 at 1.188 ns on a net that a sg13g2_buf_16
+drives) and levels (the lane's OPEN). It wrote the top's rows of runs/signoff.csv.

@@ -17,16 +17,16 @@ eq_lane,wire_length_um,6.49091e+06
 seward_eq,bench_accept_cycles,3840
 seward_eq,bench_latency_cycles,42
 seward_eq,bench_symbol_cycles,3880
-seward_eq,cell_area_um2,563083
+seward_eq,cell_area_um2,559389
 seward_eq,core_area_um2,1.86106e+07
 seward_eq,die_area_um2,1.89814e+07
 seward_eq,excepted_endpoints,914
 seward_eq,exceptions,20
-seward_eq,hold_slack_ns,0.074731
+seward_eq,hold_slack_ns,0.07225
 seward_eq,max_delays_ns,8
 seward_eq,period_ns,8.695
-seward_eq,power_mw,205.408
-seward_eq,setup_slack_ns,-0.042553
+seward_eq,power_mw,205.205
+seward_eq,setup_slack_ns,0.208009
 seward_eq,synth_cells,20032
 seward_eq,timed_endpoints,19779
-seward_eq,wire_length_um,3.51448e+06
+seward_eq,wire_length_um,3.45535e+06
