@@ -1,12 +1,13 @@
 TRUNK_NDR := build/longlife/trunk_ndr.tcl
 
-.PHONY: cts global-route route eco eco-size
+.PHONY: cts global-route route eco eco-size eco-skew
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 eco-size: $(BUILD)/5_3_eco_size.odb
+eco-skew: $(BUILD)/5_4_eco_skew.odb
 
 # the trunk rule is written together with the long-life file
 $(TRUNK_NDR): $(LONGLIFE) ;
@@ -50,5 +51,16 @@ $(BUILD)/5_3_eco_size.odb: $(BUILD)/stamps/eco_size.sha
 	$(call run_stage,$(OPENROAD) flow/lib/eco_size.tcl,5_3_eco_size)
 
 $(BUILD)/stamps/eco_size.sha: $(BUILD)/5_eco.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco_size.tcl \
-		flow/lib/droute.tcl flow/lib/diodes.tcl flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
+		flow/lib/sizing.tcl flow/lib/droute.tcl flow/lib/diodes.tcl flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) \
+		$(VIEWS_FOR_LEVEL) FORCE
+	$(hash_inputs)
+
+# useful skew and electrical margins on sign-off's parasitics
+$(BUILD)/5_4_eco_skew.odb: $(BUILD)/stamps/eco_skew.sha
+	$(call run_stage,EXTRACT_SOURCE=5_3_eco_size EXTRACT_OUT=5_4_skew_input $(OPENROAD) flow/lib/extract.tcl,5_4_skew_input)
+	$(call run_stage,$(OPENROAD) flow/lib/eco_skew.tcl,5_4_eco_skew)
+
+$(BUILD)/stamps/eco_skew.sha: $(BUILD)/5_3_eco_size.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco_skew.tcl \
+		flow/lib/sizing.tcl flow/lib/droute.tcl flow/lib/diodes.tcl flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) \
+		$(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
