@@ -219,6 +219,8 @@ A clock gate's registers can spread over much of the lane (up to 1,400 um on run
 
 The groups are not padded to one mean arrival. Up to run eq_lane 20 each group, a leaf's ungated registers or a gate's, was brought to the latest group's mean by sg13g2_buf_16 in series. With the gates copied, that balance put 883 sg13g2_buf_16 and 96 more buffers into the tree, and run eq_lane 20b without it reached a clock-stage TNS of -3.92 ns against -11.86 ns with 45,000 um2 less cell area and the same hold slack. Hold repair now adds delay only where a path needs it. On run eq_lane 21 the register clock arrival at the slow corner spreads from 1.457 to 3.050 ns (record "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline").
 
+After routing, the skew stage (flow/lib/eco_skew.tcl, ``make eco-skew``) delays the clock of registers that capture a failing setup path, where the register's own launched paths and the hold of its inputs leave room: a chain of sg13g2_buf_2 (sg13g2_buf_4 last where it drives more than four clock pins) between the register's clock net and its clock pin, placed at the middle of the registers that share it. It works in up to five rounds of at most four buffers, with the timing updated between them, and at most 1.5 ns in all. Registers on a path to or from a port of the block keep their clock, since the port budgets count from the mean arrival. On run eq_lane 26 it delayed 173 registers with 174 buffers, mostly the multiplier operand registers of u_pool, which the ungated tree clocks about 1.5 ns before u_inverter's gated registers that feed them, and u_inverter's and u_tracker's holding registers after the products. The stage times with sign-off's parasitics (Repair on the routed database, in the constraints chapter).
+
 The tree builder's leaves under a clock gate can hold registers far from their buffer, where a gate's registers lie in a few places across the lane: on the routed lane of run eq_lane 18, 120 clock nets had a register over 200 um from their driver, up to 1,334 um, and 29 register clock pins broke the 150 ps clock transition limit at the typical corner at sign-off. After the local trees, the lane's clock stage therefore gathers the registers and gates over 200 um from their buffer in clusters of at most 8 within 100 um and hangs each cluster on a sg13g2_buf_8 of its own at its centre, driven by the net that drives the leaf's buffer, so that the cluster keeps its depth in the tree and the long wire ends on a buffer's input (record "Repaired lane in sign-off, top run 10, and local clock buffers in the lane").
 
 .. list-table::
@@ -239,6 +241,9 @@ The tree builder's leaves under a clock gate can hold registers far from their b
    * - below the upper tree
      - a copy of each clock gate in every leaf region that holds its registers, standing at their centre; the tree builder's local trees on each leaf's register net and each gated net; a local sg13g2_buf_8 for each cluster of registers and gates over 200 um from their buffer; no balance of the groups
      - the tree builder's tree on the band's net, hclk and every gated net
+   * - after routing
+     - the skew stage's buffer chains on the clock pins of registers that capture failing paths
+     - the same stage, which finds no register to delay where setup is met
    * - memories, about 0.8 ns ahead of their registers
      - each on its own chain of sg13g2_buf_16 at most 600 um apart from the tree net that brings it nearest to 0.8 ns
      - the same, for the three memories of the band

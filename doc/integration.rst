@@ -177,7 +177,7 @@ Register clock arrival after the pin (extracted, ns):
      - 0.907
      - seward_eq 16
 
-The figures are from ``make clock-report`` on the final databases of runs eq_lane 25 and seward_eq 16 (record "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)"). The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
+The figures are from ``make clock-report`` on the final databases of runs eq_lane 25 and seward_eq 16 (record "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)"). The hand-off views are of the same runs. Run eq_lane 27 adds the skew stage's clock buffers on 173 registers inside the lane; its register clock arrival at the slow corner is 1.460 / 2.447 / 2.991 ns (min / mean / max), and the lane's port registers keep their clock, but its views have not been through the top or the hand-off yet. The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
 
 The chip's clock tree must meet the following:
 
@@ -307,7 +307,7 @@ The block is not signed off. The figures below come from the whole sign-off runs
    * - flat timing
      - setup -0.746 ns at the slow corner in func mode (lane 2's own multiplier operand path, TNS -59.8 ns); hold met at every corner (+0.065 ns worst). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
    * - trunk report
-     - fails on 54 short pieces on Metal2 and Metal3 in the lane (run eq_lane 25) and on 10 items in the top's trunk (run seward_eq 16); the repair and sizing stages route the trunk nets again whole, and the pieces off Metal4 and Metal5 come from those reroutes
+     - fails on 54 short pieces on Metal2 and Metal3 in the lane (run eq_lane 25; 47 on run eq_lane 27) and on 10 items in the top's trunk (run seward_eq 16); the repair, sizing and skew stages route the trunk nets again whole, and the pieces off Metal4 and Metal5 come from those reroutes
    * - DRC at the top
      - main rules pass with the lanes as black boxes. The kit's extra rules run in each lane's sign-off only.
    * - lane size

@@ -539,9 +539,45 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 46 (global route)
      - 0 markers; 0 antenna nets; sign-off DRC, LVS and antenna pass
      - 560,403
+   * - eq_lane 26, run 25's sized lane through the first skew stage, final
+     - "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)"
+     - skew on the routed database, final, sign-off timing groups only
+     - sign-off -0.949
+     - sign-off -40.9
+     - sign-off +0.013
+     - 49 (run 23's global route)
+     - not judged
+     - not recorded
+   * - eq_lane 27, run 25's sized lane through the skew stage of commit ffa3759, final
+     - "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)"
+     - skew on the routed database, final, whole sign-off run
+     - -0.582 (flow, unscaled extraction); sign-off -0.960
+     - sign-off -40.2
+     - +0.193 slow, +0.012 fast (flow); sign-off +0.015
+     - 49 (run 23's global route)
+     - 0 markers; 0 antenna nets; sign-off DRC, LVS and antenna pass
+     - 1,374,401
+   * - seward_eq 17, on the views of eq_lane 26
+     - "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)"
+     - stopped by hand in its skew stage's routing
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - seward_eq 18, on the views of eq_lane 27
+     - "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)"
+     - stopped in the clock stage (a band memory's clock 0.692 ns ahead, window 0.7 to 1.0 ns)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
-signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 25 and seward_eq 16.
+signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 27 and seward_eq 16.
 
-Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates), "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11), "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause), "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)" (the sizing stage, runs eq_lane 24 and seward_eq 13 to 15, and the scan ports of lanes 2 and 3 moved to the east edge) and "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)" (repeaters and diodes in the sizing stage, runs eq_lane 25 and seward_eq 16, and the multiplier's path against the multiplier synthesized alone).
+Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates), "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11), "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause), "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)" (the sizing stage, runs eq_lane 24 and seward_eq 13 to 15, and the scan ports of lanes 2 and 3 moved to the east edge) "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)" (repeaters and diodes in the sizing stage, runs eq_lane 25 and seward_eq 16, and the multiplier's path against the multiplier synthesized alone) and "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)" (the skew stage, sign-off's capacitance scaling, runs eq_lane 26 and 27, and the top's runs 17 and 18 that did not finish).
 
-The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 25 after its sizing stage, and seward_eq_route.png the routed top of run seward_eq 16 after its repair and sizing stages, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
+The layout picture eq_lane_place.png shows run eq_lane 16 and seward_eq_place.png run seward_eq 8, both placed. eq_lane_route.png shows the routed lane of run eq_lane 27 after its skew stage, and seward_eq_route.png the routed top of run seward_eq 16 after its repair and sizing stages, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).

@@ -2,18 +2,18 @@ name,figure,value
 eq_lane,bench_accept_cycles,3840
 eq_lane,bench_latency_cycles,42
 eq_lane,bench_symbol_cycles,3880
-eq_lane,cell_area_um2,1.37102e+06
+eq_lane,cell_area_um2,1.3744e+06
 eq_lane,core_area_um2,3.891e+06
 eq_lane,die_area_um2,3.92742e+06
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,5
-eq_lane,hold_slack_ns,0.021817
+eq_lane,hold_slack_ns,0.015203
 eq_lane,period_ns,8.695
-eq_lane,power_mw,40.4392
-eq_lane,setup_slack_ns,-1.12584
+eq_lane,power_mw,40.7372
+eq_lane,setup_slack_ns,-0.960068
 eq_lane,synth_cells,65778
 eq_lane,timed_endpoints,32033
-eq_lane,wire_length_um,6.47955e+06
+eq_lane,wire_length_um,6.4849e+06
 seward_eq,bench_accept_cycles,3840
 seward_eq,bench_latency_cycles,42
 seward_eq,bench_symbol_cycles,3880
