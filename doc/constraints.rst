@@ -319,4 +319,4 @@ Repair on the routed database
 
 Three stages repair the routed database, each with the parasitics extracted from its own wires, and none changes the SDC. The repair stage (flow/lib/eco.tcl) runs design repair, setup repair and hold repair with 15% electrical margins, 0.05 ns of setup margin and 0.05 ns of hold margin, because sign-off's extraction reads about 1.12 times the flow's. The buffers that it inserts have no extracted load, so it sizes them on placement estimates, and detailed routing lays some of their nets around congestion at more length than estimated. The sizing stage (flow/lib/eco_size.tcl, ``make eco-size``) follows it. It extracts the repaired database again and gives each driver of a net over the transition or capacitance limit the next larger size of its own function, in up to four rounds, against the data transition limit less 15%. It then repairs setup by sizing alone, with a 0.05 ns margin, and hold with a 0.05 ns margin. Sizing changes no net, so every wire keeps its extracted RC and the sizes are chosen on real loads. A driver whose function has no larger size in the kit (sg13g2_nand3_1, sg13g2_o21ai_1, sg13g2_xor2_1, sg13g2_xnor2_1, sg13g2_dlygate4sd3_1 and the largest flip-flops among them), or a memory's or hardened block's output pin, gets sg13g2_buf_8 repeaters on its net instead: one beside the driver unless it is already a sg13g2_buf_16 or sg13g2_inv_16, and one for every further 300 um of the straight line from the driver to the middle of its loads. The loads keep the original net. Design repair cannot serve here: run on the extracted loads it found the 13 slew misses of run seward_eq 15's input and inserted one buffer, since it judges its own repairs on wire estimates that this stage does not make. The nets between repeaters carry no parasitics inside the stage, so the repeaters are judged by the final stage's extraction and by sign-off. After the sizing stage's own diode round, a gate pin that still breaks the antenna rule gets a diode placed beside it (flow/lib/diodes.tcl), and its net is routed again: a diode on the net raises the kit's cumulative Metal3 ratio limit from 200 to over 3,200. Only the nets of new, resized or moved cells, the signal nets on block and macro pins and the trunk nets are routed again. As the stage ran for run eq_lane 25, a memory's pin was not given repeaters after all, since the memories are placed FIRM and the stage leaves a FIRM driver alone, and a pin of an instance whose name holds brackets was taken for a port of the block and skipped; the skew stage below treats both, and the name lookup now stops the run on a name that is neither a pin nor a port.
 
-The skew stage (flow/lib/eco_skew.tcl, ``make eco-skew``) follows. Sign-off extracts with the same rules as the flow and multiplies every net's capacitance by 1.12 at the slow corner and 0.88 at the fast one; the stage reads its extraction with the same factors, and on run eq_lane 25's sized lane it read setup at -1.158 ns where sign-off read -1.126 ns. It delays the clocks of registers that capture failing paths (Clock trees, in the floorplan chapter), times the scan shift paths' hold too by leaving the scan enable free, repairs setup by sizing alone with a 0.05 ns margin, and then runs the electrical rounds of the sizing stage with the slow corner's capacitance read at 1.19 times the extraction (about 6% inside sign-off), taking clock nets (the trunk aside) and memory pins and clock gates, which get repeaters. Hold repair with a 0.05 ns margin and one more electrical round close it. The figures of each run are in its record.
+The skew stage (flow/lib/eco_skew.tcl, ``make eco-skew``) follows. Sign-off extracts with the same rules as the flow and multiplies every net's capacitance by 1.12 at the slow corner and 0.88 at the fast one; the stage reads its extraction with the same factors, and on run eq_lane 25's sized lane it read setup at -1.158 ns where sign-off read -1.126 ns. It delays the clocks of registers that capture failing paths (Clock trees, in the floorplan chapter), times the scan shift paths' hold too by leaving the scan enable free, repairs setup by sizing alone with a 0.05 ns margin, and then runs the electrical rounds of the sizing stage with the slow corner's capacitance read at 1.19 times the extraction (about 6% inside sign-off), taking clock nets (the trunk aside) and memory pins and clock gates, which get repeaters. Hold repair with a 0.05 ns margin and one more electrical round close it. The nets that the stage makes (skew chains, repeaters, hold delay cells) carry no extracted parasitics until the final stage extracts them, so before each electrical round, the setup sizing and the hold repair every such net gets a wire load (set_load, max analysis only) from its pins' bounding box at the placement estimates' capacitance per Steiner um, times 1.5 for detours around the wiring already in place and times the factor that the extraction is read with. On run eq_lane 27 a hold delay cell's new net, 0.37 mm from driver to register, read as its pins alone and came to 0.811 ns against 0.8 ns at sign-off; it extracted at 0.111 pF, 1.44 times its pin-box estimate. The loads are set before each call of the electrical rounds, not between their rounds, so a net split by a round's repeaters keeps the whole net's load in the next round of the same call and can take repeaters again. The figures of each run are in its record.

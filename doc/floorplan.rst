@@ -248,7 +248,7 @@ The tree builder's leaves under a clock gate can hold registers far from their b
      - each on its own chain of sg13g2_buf_16 at most 600 um apart from the tree net that brings it nearest to 0.8 ns
      - the same, for the three memories of the band
 
-The memories' clock pins leave the tree before it is built and are then hung on their chains, and the stage stops if a memory ends outside 0.7 to 1.0 ns ahead at the slow corner. A chain at the tree's spacing is as slow as the tree it bypasses. The router keeps a clock net on Metal4 and Metal5 only when it drives no register, and a lane's clock pin counts as one, so the top's drop buffers leave only a short stub into each lane's pin to the router's signal layers. The trunk report (scripts/trunk_report.py) lists every net with the trunk rule on the routed database and fails on any segment off Metal4 and Metal5, or narrower than the rule, except pieces of at most 10 um beside a pin.
+The memories' clock pins leave the tree before it is built and are then hung on their chains, and the stage stops if a memory ends outside 0.7 to 1.0 ns ahead at the slow corner. Of the taps that a memory's chain has tried, the stage keeps the one nearest 0.8 ns among those inside the window, and the nearest of all only when none is inside: on run seward_eq 18 a band memory's two taps gave 0.692 and 0.934 ns, and the nearer one, outside the window, stopped the stage. A chain at the tree's spacing is as slow as the tree it bypasses. The router keeps a clock net on Metal4 and Metal5 only when it drives no register, and a lane's clock pin counts as one, so the top's drop buffers leave only a short stub into each lane's pin to the router's signal layers. The trunk report (scripts/trunk_report.py) lists every net with the trunk rule on the routed database and fails on any segment off Metal4 and Metal5, or narrower than the rule, except pieces of at most 10 um beside a pin.
 
 Scan chains
 -----------

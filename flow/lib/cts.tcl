@@ -194,7 +194,7 @@ proc clock_memory_early {memory clock_pin buffer_cell advance spacing} {
 
     # The buffers are made in the database, because insert_buffer after a parasitics
     # estimate on an edited net stops with EST-0104. Step towards the advance asked for,
-    # then keep the tap that came nearest.
+    # then keep a tap as chosen below.
     set prefix ${name}_clock
     set tried [dict create]
     while {1} {
@@ -213,9 +213,22 @@ proc clock_memory_early {memory clock_pin buffer_cell advance spacing} {
             break
         }
     }
-    set best $index
+    # The tap nearest the advance among those inside the window, or the nearest of all when
+    # none is inside. On run seward_eq 18 a band memory's two taps gave 0.692 and 0.934 ns
+    # against 0.8 ns and a window of 0.7 to 1.0 ns, and the nearer one lay outside.
+    lassign $::memory_clock_window low high
+    set best ""
     dict for {tap measured} $tried {
-        if {abs($measured - $advance) < abs([dict get $tried $best] - $advance)} {
+        set inside [expr {$measured >= $low && $measured <= $high}]
+        if {$best eq ""} {
+            set better 1
+        } else {
+            set best_measured [dict get $tried $best]
+            set best_inside [expr {$best_measured >= $low && $best_measured <= $high}]
+            set better [expr {$inside > $best_inside || ($inside == $best_inside
+                              && abs($measured - $advance) < abs($best_measured - $advance))}]
+        }
+        if {$better} {
             set best $tap
         }
     }
@@ -225,7 +238,6 @@ proc clock_memory_early {memory clock_pin buffer_cell advance spacing} {
     }
 
     # a memory outside its window stops the stage here rather than after the repairs
-    lassign $::memory_clock_window low high
     set measured [dict get $tried $best]
     if {$measured < $low || $measured > $high} {
         flow_error [format "%s comes at best %.3f ns ahead of its registers, outside %s" $name $measured $::memory_clock_window]

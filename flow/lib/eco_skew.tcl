@@ -52,6 +52,71 @@ dict for {corner factor} $signoff_capacitance_scale {
     read_scaled_spef $corner $factor
 }
 
+# Nets that this stage makes (skew chains, repeaters, hold delay cells) carry no parasitics
+# until they are routed and extracted, and read as pins alone: on run eq_lane 27 a hold delay
+# cell's output net, 0.37 mm from its driver to its register, read within its transition limit
+# here and 0.811 ns against 0.8 ns at sign-off. Each such net gets a wire load from its pins'
+# bounding box at the placement estimates' capacitance per Steiner um, times a detour factor and
+# the factor that the extraction is read with, at the max analysis only (hold keeps the pins
+# alone). Nets routed into a routed block detour more than the estimates' fit allows: run 27's
+# hold net read 0.111 pF extracted, 1.44 times its pin-box estimate, so the factor is 1.5.
+set extracted_nets [dict create]
+foreach net [$block getNets] {
+    dict set extracted_nets [$net getName] 1
+}
+proc estimate_capacitance_per_um {} {
+    set fh [open flow/lib/estimates.tcl]
+    set text [read $fh]
+    close $fh
+    if {![regexp -line {^set_wire_rc -signal -resistance \S+ -capacitance (\S+)$} $text -> per_um]} {
+        flow_error "the placement estimates give no signal capacitance"
+    }
+    return $per_um
+}
+set new_net_cap_per_um [estimate_capacitance_per_um]
+set new_net_detour 1.5
+proc load_new_nets {factor} {
+    global extracted_nets new_net_cap_per_um new_net_detour
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set largest 0.0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $extracted_nets $name] || [$net isSpecial]
+            || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set box_um [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+        set load [expr {$box_um * $new_net_cap_per_um * $new_net_detour * $factor}]
+        set sta_net [get_nets -quiet $name]
+        if {$sta_net eq ""} {
+            flow_error "new net $name is not found by the timer"
+        }
+        set_load -max $load $sta_net
+        incr count
+        set largest [expr {max($largest, $load)}]
+    }
+    puts [format "new nets given pin-box wire loads at %.2f times: %d, largest %.4f pF" $factor $count $largest]
+}
+
 # Scan shift paths are timed here too, for their hold: in shift mode the enable selects each
 # flop's scan input, and a register whose clock comes later must still hold that input.
 unset_case_analysis [get_ports scan_en]
@@ -277,6 +342,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
 puts "skew buffers inserted: $buffers, registers delayed: [dict size $added_ns]"
 
 # Setup repair by sizing alone, on sign-off's parasitics.
+load_new_nets [dict get $signoff_capacitance_scale slow]
 repair_timing -setup -sequence sizeup -skip_last_gasp -setup_margin $skew_target -repair_tns 100
 report_corner_slack "after setup sizing"
 
@@ -284,21 +350,25 @@ report_corner_slack "after setup sizing"
 # the extraction, against sign-off's 1.12, with clock nets included. Memory pins have their own
 # transition limit (0.595 ns on the data inputs), which an SDC cannot tighten for one pin.
 read_scaled_spef slow 1.19
+load_new_nets 1.19
 lassign [size_for_limits skew 4 1 1] resized repeater_count repeated_nets
 puts "electrical: $resized drivers resized or repeated, $repeater_count repeaters on $repeated_nets nets"
 read_scaled_spef slow [dict get $signoff_capacitance_scale slow]
 
+load_new_nets [dict get $signoff_capacitance_scale slow]
 repair_timing -hold -hold_margin 0.05
-report_corner_slack "after hold repair, new nets without parasitics"
+report_corner_slack "after hold repair, new nets on pin-box loads"
 
-# Hold repair inserts delay cells of one size; one of them on run eq_lane 27's first attempt
-# drove its register's input at 0.811 ns against 0.8 ns at sign-off. A last electrical round
-# follows it, with the same margin.
+# Hold repair inserts delay cells of one size; on run eq_lane 27 one of them drove its
+# register's input at 0.811 ns against 0.8 ns at sign-off, since its new net read as pins alone
+# in the last electrical round. That round now reads the new nets on their pin-box loads.
 read_scaled_spef slow 1.19
+load_new_nets 1.19
 lassign [size_for_limits skew_after_hold 2 1 1] resized repeater_count repeated_nets
 puts "electrical after hold repair: $resized drivers resized or repeated, $repeater_count repeaters on $repeated_nets nets"
 read_scaled_spef slow [dict get $signoff_capacitance_scale slow]
-report_corner_slack "after the last electrical round, new nets without parasitics"
+load_new_nets [dict get $signoff_capacitance_scale slow]
+report_corner_slack "after the last electrical round, new nets on pin-box loads"
 report_check_types -max_slew -max_capacitance -violators > $build/reports/skew_electrical_after.txt
 
 lassign [eco_route $placed_before skew $build/5_4_skew_wires.odb] violations antennas
