@@ -142,16 +142,16 @@ Register clock arrival after the pin (extracted, ns):
      - run
    * - eq_lane, clk (from the lane's clk pin)
      - slow
-     - 1.452
+     - 1.454
      - 2.444
-     - 3.050
-     - eq_lane 25
+     - 2.988
+     - eq_lane 28
    * - eq_lane, clk
      - fast
-     - 0.678
-     - 1.107
-     - 1.430
-     - eq_lane 25
+     - 0.679
+     - 1.105
+     - 1.432
+     - eq_lane 28
    * - seward_eq, clk (the top's own registers)
      - slow
      - 0.915
@@ -177,7 +177,7 @@ Register clock arrival after the pin (extracted, ns):
      - 0.907
      - seward_eq 16
 
-The figures are from ``make clock-report`` on the final databases of runs eq_lane 25 and seward_eq 16 (record "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)"). The hand-off views are of the same runs. Run eq_lane 27 adds the skew stage's clock buffers on 173 registers inside the lane; its register clock arrival at the slow corner is 1.460 / 2.447 / 2.991 ns (min / mean / max), and the lane's port registers keep their clock, but its views have not been through the top or the hand-off yet. The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
+The figures are from ``make clock-report`` on the final databases of runs eq_lane 28 and seward_eq 19 (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)"). The hand-off views are of the same runs. The lane's figures include the skew stage's clock buffers on 173 registers inside the lane; the lane's port registers keep their clock. The delay of the top's trunk from the clk pin to the lanes' clk pins is not given separately. Flat, on run seward_eq 10, the lanes' registers were clocked about 1.5 ns after the top's.
 
 The chip's clock tree must meet the following:
 
@@ -242,7 +242,7 @@ Every budget counts from the mean clock arrival at the registers behind the port
      - 0
      - 1
 
-The scan ports are timed in functional mode too, with the budget of their chain's domain, because the scan flops' scan inputs have setup arcs whatever scan_en holds. The budgets are met at sign-off on runs seward_eq 15 and 16. With the chains of lanes 2 and 3 ending on the west edge, lane 3's chain end crossed 5.5 mm of the band and missed its output budget by 0.043 ns on run seward_eq 14, so their scan ports stand on the east edge.
+The scan ports are timed in functional mode too, with the budget of their chain's domain, because the scan flops' scan inputs have setup arcs whatever scan_en holds. The budgets are met at sign-off on runs seward_eq 15, 16 and 19. With the chains of lanes 2 and 3 ending on the west edge, lane 3's chain end crossed 5.5 mm of the band and missed its output budget by 0.043 ns on run seward_eq 14, so their scan ports stand on the east edge.
 
 Power
 -----
@@ -281,7 +281,7 @@ Only the shift mode is constrained. A capture cycle (scan_en low with test_mode 
 Known limits
 ------------
 
-The block is not signed off. The figures below come from the whole sign-off runs on runs eq_lane 25 and seward_eq 16 unless another run is named, and they will change with later runs. signoff/pending holds the measured misses with their figures.
+The block is not signed off. The figures below come from the whole sign-off runs on runs eq_lane 28 and seward_eq 19 unless another run is named, and they will change with later runs. signoff/pending holds the measured misses with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -289,30 +289,30 @@ The block is not signed off. The figures below come from the whole sign-off runs
    * - item
      - state
    * - lane setup
-     - -1.126 ns at the slow corner (225 of 15,853 endpoints, TNS -59.3 ns), from u_inverter.d1_value[18]_reg into u_pool.g_mult[3].u_mult.b_q[10]_reg, whose capture clock arrives about 1.4 ns before its launch clock. The other misses are in u_pool's multipliers (operand and product paths), u_inverter and u_tracker's error registers.
+     - -0.931 ns at the slow corner (139 of 15,853 endpoints, TNS -38.7 ns), from u_inverter.d1_value[6]_reg into u_pool.g_mult[3].u_mult.b_q[11]_reg, whose capture clock arrives about 1.4 ns before its launch clock. The misses run through u_inverter's block rounder into the multipliers' operand registers (from d1_value and from the phase register u_schedule.tail_at) and from u_pool's products into u_tracker's error registers.
    * - lane hold
-     - met in both modes at every corner (+0.022 ns)
+     - met in both modes at every corner (+0.018 ns)
    * - lane transition and capacitance
-     - 5 pins over their limit at the slow corner (three memory data inputs, worst 0.674 ns against the memory's 0.595 ns, and one gated clock net at 0.880 ns against 0.8 ns), none at typical and fast; one memory output at 67.6 fF against 64 fF; no fanout pin over
+     - no pin over its transition, capacitance or fanout limit at any corner
    * - lane antenna
      - no net over the rule in sign-off's check
    * - lane clock
-     - register arrival 1.452 to 3.050 ns at the slow corner, above the aim of about 2 ns
+     - register arrival 1.454 to 2.988 ns at the slow corner, above the aim of about 2 ns
    * - top timing
-     - setup (+0.218 ns) and hold (+0.066 ns) met in both modes at every corner
+     - setup (+0.284 ns) and hold (+0.085 ns) met in both modes at every corner
    * - top transition
-     - 2 memory data inputs over the memory's 0.595 ns at the slow corner (0.609 and 0.607 ns), none at typical and fast; no antenna net
+     - no pin over its limit at any corner (run seward_eq 16 had 2 memory data inputs over the memory's 0.595 ns); no antenna net
    * - antennas across the lanes' edges
      - the lanes' abstracts carry no antenna figures, so the top's check does not see a lane's gates. A stricter copy of the kit's antenna deck, on the GDS of run seward_eq 15 with the lanes of run eq_lane 24, marks 84 items on Metal4 and above (ratios up to 384 against 200), near the lanes' north edges and at the lane's memory pins; the kit's own deck was not run on them, and none was repaired
    * - flat timing
-     - setup -0.746 ns at the slow corner in func mode (lane 2's own multiplier operand path, TNS -59.8 ns); hold met at every corner (+0.065 ns worst). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
+     - setup -0.523 ns at the slow corner in func mode (lane 0's own multiplier operand path, TNS -24.9 ns), on runs seward_eq 19 and eq_lane 28; hold met at every corner (+0.076 ns worst). The script does not judge the typical corner, slew and capacitance, or coupling between levels.
    * - trunk report
-     - fails on 54 short pieces on Metal2 and Metal3 in the lane (run eq_lane 25; 47 on run eq_lane 27) and on 10 items in the top's trunk (run seward_eq 16); the repair, sizing and skew stages route the trunk nets again whole, and the pieces off Metal4 and Metal5 come from those reroutes
+     - fails on 40 short pieces on Metal2 and Metal3 in the lane (run eq_lane 28; 7 after its detailed routing, 36 after its repair stage) and on 13 items in the top's trunk (run seward_eq 19); the repair, sizing and skew stages route the trunk nets again whole
    * - DRC at the top
      - main rules pass with the lanes as black boxes. The kit's extra rules run in each lane's sign-off only.
    * - lane size
      - 65,778 logic cells synthesized against the planned 60,000 (within the size check)
    * - hand-off views
-     - written from runs eq_lane 25 and seward_eq 16
+     - written from runs eq_lane 28 and seward_eq 19
 
-The lane's whole sign-off run says SIGNOFF OPEN, with slack and electrical open. The top's whole run says SIGNOFF OPEN, with electrical and levels (the lane's verdict) open. The top passes 28 checks, among them slack, antenna, goals, DRC, LVS, IR drop, gate-level simulation and equivalence.
+The lane's whole sign-off run (run eq_lane 28) says SIGNOFF OPEN, with slack open. The top's whole run (run seward_eq 19) says SIGNOFF OPEN, with only levels (the lane's verdict) open. The top passes 29 checks, among them slack, electrical, antenna, goals, DRC, LVS, IR drop, gate-level simulation and equivalence.
