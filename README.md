@@ -2,43 +2,42 @@
 
 Seward-EQ is the 2x2 MIMO equalizer and demapper of a powerline modem, built on IHP SG13G2 for a 115 MHz core clock with end-of-life timing margins. It takes one FFT carrier of two receive chains every two cycles, detects it with a stored MMSE inverse, computes max-log LLRs for up to 4096-QAM per stream, weights them by the noise of the carrier's mains slot and sends 144 bits of LLRs per carrier to the FEC. Channel, noise and inverse estimates are kept per four-carrier group and slot and are updated by decision feedback or from a training symbol. The block is four hardened lane partitions (`eq_lane`) under a top (`seward_eq`) with 19 single-port SRAM macros.
 
-![seward_eq (run seward_eq 16, on run eq_lane 25's lanes) after detailed routing and its repair and sizing stages: the four lanes along the south, the top's band with its memories across the north](runs/seward_eq_route.png)
+![seward_eq (run seward_eq 19, on run eq_lane 28's lanes) after detailed routing and its repair, sizing and skew stages: the four lanes along the south, the top's band with its memories across the north](runs/seward_eq_route.png)
 
 The specification is in `doc/` (reStructuredText, starting at `doc/specification.rst`); the chip integrator's chapter is `doc/integration.rst`.
 
 ## Release
 
-Release 1.0 is not made: the design is not signed off at either level. The lane's whole sign-off run on run eq_lane 27 says SIGNOFF OPEN, with slack and electrical open; the top's last whole run (run seward_eq 16, on run eq_lane 25's views) says SIGNOFF OPEN, with electrical and levels open (below and in `signoff/pending`). `signoff run --release` has not been run, since it admits no open item. The lane's figures in this README come from run eq_lane 27, made by the flow of commit ffa3759; the top's from run seward_eq 16, made by the flow of commit 11626dd on run eq_lane 25's views.
+Release 1.0 is not made: the design is not signed off. The lane's whole sign-off run on run eq_lane 28 says SIGNOFF OPEN with only slack open; the top's whole run on run seward_eq 19 (on run eq_lane 28's views) says SIGNOFF OPEN with only levels open, since the lane's verdict is OPEN (below and in `signoff/pending`). `signoff run --release` has not been run, since it admits no open item. The figures in this README come from runs eq_lane 28 and seward_eq 19, made by the flow of commit 026d1d0; the pending rows and records are those of the commit that lands them.
 
 ## Status
 
-Run eq_lane 27 takes run 25's sized lane through the new skew stage (`make eco-skew`, record "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)"). The stage reads the extraction with sign-off's capacitance scaling (1.12 slow, 0.88 fast), which the earlier stages did not, delays the clocks of 173 registers that capture failing paths with 174 buffers where their launched paths and input hold leave room, sizes for setup, and clears the electrical limits with a 6% margin, memory pins and clock nets included. At sign-off the lane's setup went from -1.126 to -0.960 ns, its failing endpoints from 225 to 139 and TNS from -59.3 to -40.2 ns; its transition pins from 5 to 2 (one net, the output of a hold delay cell that the stage inserted after its last look) and its capacitance pins from 1 to 0; hold stays met (+0.015 ns). The misses left are the multiplier operand paths into u_pool, whose registers cannot take a later clock because their own product paths are near a whole period too. The top was not rebuilt on run 27's views: run seward_eq 18 stopped in its clock stage, where a band memory's clock chain came 0.692 ns ahead of its registers against the window of 0.7 to 1.0 ns, so the top's figures are still run seward_eq 16's, on run 25's lane. The RTL is frozen at commit b1b313d (specification, "RTL freeze"); the lane is synthesized from commit 0bcf6e2. Timing is not closed in the lane.
+Run eq_lane 28 takes run 25's sized lane through the skew stage of commit 026d1d0, which now gives every net that it makes (skew chains, repeaters, hold delay cells) a wire load from its pins' bounding box, since such a net has no extracted parasitics inside the stage (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)"). The hold delay cell that broke the transition limit on run 27 now gets a repeater, and the lane has no electrical miss at sign-off; its setup is -0.931 ns (139 endpoints, TNS -38.7 ns) and hold +0.018 ns. The clock stage now keeps a memory's clock tap inside its window of 0.7 to 1.0 ns ahead where one is, and the top (run seward_eq 19) was rebuilt on run 28's views through the skew stage: setup +0.284 ns and hold +0.085 ns at sign-off, and its two memory data inputs that were over their limit on run 16 are cleared. What stays open is the lane's setup: the failing paths run through u_inverter's shared block rounder into the multipliers' operand registers, from u_inverter.d1_value and from the phase register u_schedule.tail_at, and from u_pool's products into u_tracker. The record gives a multicycle reading of the d1_value paths and a registered rounder select as the next changes; neither is made. The RTL is frozen at commit b1b313d (specification, "RTL freeze"); the lane is synthesized from commit 0bcf6e2.
 
 Whole sign-off runs with --record (runs/signoff.csv holds the rows of the last whole run of each level):
 
-- eq_lane, run 27: SIGNOFF OPEN. 26 checks pass, among them antenna, DRC with the extra rules, LVS, IR drop, gatesim, mutants, rtl, equivalence, crossings and clocks. Open: slack (setup -0.960 ns, 139 of 15,853 endpoints, TNS -40.24 ns, from u_inverter.d1_value[6]_reg into u_pool.g_mult[3].u_mult.b_q[11]_reg) and electrical (one net at the slow corner: hold50837, a sg13g2_dlygate4sd3_1, into u_inverter.g_term[0].value[1][9]_reg/D at 0.811 ns against 0.8 ns).
-- seward_eq, run 16 (on run eq_lane 25's views): SIGNOFF OPEN. 28 checks pass, among them slack (setup +0.218 ns, hold +0.066 ns at the worst mode and corner), antenna, macros, DRC (main rules, lanes as black boxes), LVS, IR drop, gatesim, mutants and goals (die 18.98 mm2 within 19 mm2). Open: electrical (2 transition pins at the slow corner, both memory data inputs) and levels (the lane's whole run says OPEN).
+- eq_lane, run 28: SIGNOFF OPEN. 27 checks pass, among them electrical, antenna, DRC with the extra rules, LVS, IR drop, gatesim, mutants, rtl, equivalence, crossings and clocks. Open: slack (setup -0.931 ns, 139 of 15,853 endpoints, TNS -38.7 ns, from u_inverter.d1_value[6]_reg into u_pool.g_mult[3].u_mult.b_q[11]_reg).
+- seward_eq, run 19 (on run eq_lane 28's views): SIGNOFF OPEN. 29 checks pass, among them slack (setup +0.284 ns, hold +0.085 ns at the worst mode and corner), electrical, antenna, macros, DRC (main rules, lanes as black boxes), LVS, IR drop, gatesim, mutants and goals (die 18.98 mm2 within 19 mm2). Open: levels (the lane's whole run says OPEN).
 
 Closed:
 
 - The RTL is bit-exact against the model on every run of the testbench, and the throughput and latency figures meet their targets. The testbench also drives every case where requests meet that the interface chapter lists (races of RESTART, APPLY and tone-map writes against traffic, both resets in each release order).
 - Top mutants 26 of 30 (control 17 of 20), lane 27 of 30.
-- Hold at both levels in both modes at every corner at sign-off (lane +0.015 ns on run 27, top +0.066 ns on run 16), and flat (`make flat-timing` on runs 16 and eq_lane 25, +0.065 ns worst, at the fast corner).
-- Top setup at sign-off (+0.218 ns, run 16).
+- Hold at both levels in both modes at every corner at sign-off (lane +0.018 ns on run 28, top +0.085 ns on run 19), and flat (`make flat-timing` on runs seward_eq 19 and eq_lane 28, +0.076 ns worst, at the fast corner).
+- Top setup at sign-off (+0.284 ns, run 19).
+- Electrical limits at both levels at sign-off: no transition, capacitance or fanout miss (runs eq_lane 28 and seward_eq 19).
 - Both levels route with no marker from the router, no net that the extraction misses and no antenna net.
-- DRC (the lane with the extra rules; the top with its main rules and the lanes as black boxes), LVS, IR drop, gatesim, equivalence, crossings, macros, goals (die 18.98 mm2 within 19 mm2) and the long-life set-up pass at sign-off (lane: run 27, top: run 16).
-- Own checks: the scan flush passes all 16 chains on run seward_eq 16 with run eq_lane 25 (34,709 scan flops, 2,630 shift cycles) and the lane's 3 chains on run 27; the long-life set-up is in force at both levels in both modes at both corners; the four-state reset simulation passes (`make xprop`); the routed lane of run 27 fills 50.8% of its core, within the 52% that the outline was sized for.
-- Hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, the func and shift SDC at three corners, the long-life table and a manifest) are written by `make handoff` into build/handoff; they were last written from runs eq_lane 25 and seward_eq 16, not from run 27.
+- DRC (the lane with the extra rules; the top with its main rules and the lanes as black boxes), LVS, IR drop, gatesim, equivalence, crossings, macros, goals and the long-life set-up pass at sign-off (lane: run 28, top: run 19).
+- Own checks: the scan flush passes all 16 chains on run seward_eq 19 with run eq_lane 28 (34,709 scan flops, 2,630 shift cycles) and the lane's 3 chains on run 28; the long-life set-up is in force at both levels in both modes at both corners; the four-state reset simulation passes (`make xprop`); the routed lane of run 28 fills 50.8% of its core, within the 52% that the outline was sized for.
+- Hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, the func and shift SDC at three corners, the long-life table and a manifest) are written by `make handoff` into build/handoff; they were written from runs eq_lane 28 and seward_eq 19.
 
 Open:
 
-- Lane setup: -0.960 ns at sign-off on run 27 (139 of 15,853 endpoints, TNS -40.2 ns); the flow's final stage, on the unscaled extraction, reads -0.582 ns. The multiplier operand paths into u_pool miss; their registers' own product paths leave no slack for a later clock, and each multiplier's cells spread over about 430 um of the lane. The multipliers' placement and the RTL's data paths are not changed.
-- Lane electrical: one net at the slow corner, the output of a hold delay cell that the skew stage's hold repair inserted; its new net has no parasitics inside the stage, so the stage's last electrical round did not see it.
-- Lane clock (run 27, `make clock-report`): register clock arrival at the slow corner 1.460 to 2.991 ns, mean 2.447 ns; the aim of about 2 ns is not met.
-- The top on the new lane: run seward_eq 18 stopped in its clock stage (a band memory's chain 0.692 ns ahead against the window of 0.7 to 1.0 ns). The top's figures, its hand-off views and flat timing are from run seward_eq 16 on run eq_lane 25's lane.
-- Top electrical (run 16): 2 memory data inputs at 0.609 and 0.607 ns against the memory's 0.595 ns, at the slow corner. The skew stage, which takes memory pins, has not run at the top.
-- Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 27 with 47 short pieces on Metal2 and Metal3 off the pins of H-tree nets (54 on run 25), and on run seward_eq 16 with 10. The repair, sizing and skew stages route the trunk nets again whole, and their pieces off Metal4 and Metal5 come from those reroutes.
-- Flat timing (`make flat-timing` on runs seward_eq 16 and eq_lane 25): setup -0.746 ns at the slow corner in func mode (TNS -59.8 ns), on lane 2's own multiplier operand path, and met in shift mode; hold met at every corner. It was not run on run 27. The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
+- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. The d1_value paths are multicycle paths by the schedule, but no exception or assertion states it; the RTL's data paths and the multipliers' placement are not changed.
+- Lane clock (run 28, `make clock-report`): register clock arrival at the slow corner 1.454 to 2.988 ns, mean 2.444 ns; the aim of about 2 ns is not met.
+- The skew stage sets its new nets' loads before each call of its electrical rounds and not between the rounds, so a net that a round splits keeps the whole net's load in the next round: on run 28 two hold delay cells' nets were given repeaters twice (6 repeaters on 4 nets).
+- Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 28 with 40 short pieces on Metal2 and Metal3 off the pins of H-tree nets (7 after detailed routing, 36 after the repair stage), and on run seward_eq 19 with 13 (10 on run 16). The repair, sizing and skew stages route the trunk nets again whole.
+- Flat timing (`make flat-timing` on runs seward_eq 19 and eq_lane 28): setup -0.523 ns at the slow corner in func mode (TNS -24.9 ns), on lane 0's own multiplier operand path from u_inverter.d1_value, and met in shift mode; hold met at every corner (+0.076 ns worst); the output paths meet their budgets (+0.783 ns setup, +0.115 ns hold at worst). The script does not judge one SPEF per level at each corner, the typical corner, slew and capacitance, or coupling between levels.
 - Extra DRC rules at the top are left out there (`[decks] extra_rules = false`); each lane runs them in its own sign-off.
 - Nets that cross a lane's edge are not held to the antenna rule as a whole: the lane's abstract carries no antenna figures, so the top's antenna check does not see the gates inside a lane that its wires reach. A stricter copy of the kit's antenna deck, which credits a diode only where it joins the net below the layer judged, marks 84 items on Metal4 and above (ratios up to 384 against 200) on the GDS of run seward_eq 15 with run eq_lane 24's lanes, near the lanes' north edges and at the lane's memory pins. The kit's own deck was not run on them, and none was repaired.
 - The lane is larger than planned: 65,778 logic cells synthesized against the locked plan of 60,000 (the size check passes).
@@ -48,7 +47,7 @@ The items that sign-off has measured stand in `signoff/pending` with their figur
 
 ## Targets and results
 
-Run eq_lane 27 is run 23's routed and repaired lane (the flow of commit 212274e, repair stage as at commit 58e200b, synthesis of commit 0bcf6e2) through the sizing stage of commit 11626dd (run 25) and the skew stage of commit ffa3759, at 8 threads; run seward_eq 16 is the flow of commit 11626dd on run eq_lane 25's views. The sign-off rows come from the whole runs on runs eq_lane 27 (commit ffa3759, with the pending rows of the record commit) and seward_eq 16 (commit 11626dd). Bench figures come from commit af99e5e (`signoff run signoff/seward_eq.toml --only bench`), the requests-that-meet runs from commit 2a9c11a (bench PASS, 16 of 16 items), coverage from commit 84c2022, and the mutant figure from commit a2f0850 (record "Top mutants with the ceiling case"). `runs/README.rst` has the run table. Timing before extraction uses placement or global-route parasitics, so it is an estimate.
+Run eq_lane 28 is run 23's routed and repaired lane (the flow of commit 212274e, repair stage as at commit 58e200b, synthesis of commit 0bcf6e2) through the sizing stage of commit 11626dd (run 25) and the skew stage of commit 026d1d0, at 8 threads; run seward_eq 19 is the flow of commit 026d1d0 on run eq_lane 28's views, at 8 threads, from its floorplan on. The sign-off rows come from the whole runs on runs eq_lane 28 and seward_eq 19 (commit 026d1d0, with the pending rows of the record commit). Bench figures come from commit af99e5e (`signoff run signoff/seward_eq.toml --only bench`), the requests-that-meet runs from commit 2a9c11a (bench PASS, 16 of 16 items), coverage from commit 84c2022, and the mutant figure from commit a2f0850 (record "Top mutants with the ceiling case"). `runs/README.rst` has the run table. Timing before extraction uses placement or global-route parasitics, so it is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -59,24 +58,24 @@ Run eq_lane 27 is run 23's routed and repaired lane (the flow of commit 212274e,
 | coverage, lines / branches | 90% / 90% | 98.9% / 97.7% | signoff coverage, commit 84c2022 |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 26 of 30 / 17 of 20; lane 27 of 30 | signoff mutants, commit 66570cb |
 | quantization floor at 4096-QAM, 10th percentile | 53.6 dB | 55.1 dB | model quantization test |
-| lane logic cells, synthesized | at most 90,000 (1.5 x the locked plan of 60,000) | 65,778 | sign-off size check, run eq_lane 27 |
-| top logic cells, synthesized | at most 33,000 | 20,032 | sign-off size check, run seward_eq 16 |
-| lane utilization, routed | 52% | 50.8% of the core of 1,487.52 x 2,615.76 um (1,374,401 um2 of cells) | scripts/die_outline.py, run eq_lane 27 |
-| die area | at most 19,000,000 um2 | 6,168.96 x 3,076.92 um, 18.98 mm2 | sign-off goals, run seward_eq 16 |
+| lane logic cells, synthesized | at most 90,000 (1.5 x the locked plan of 60,000) | 65,778 | sign-off size check, run eq_lane 28 |
+| top logic cells, synthesized | at most 33,000 | 20,032 | sign-off size check, run seward_eq 19 |
+| lane utilization, routed | 52% | 50.8% of the core of 1,487.52 x 2,615.76 um (1,374,648 um2 of cells) | scripts/die_outline.py, run eq_lane 28 |
+| die area | at most 19,000,000 um2 | 6,168.96 x 3,076.92 um, 18.98 mm2 | sign-off goals, run seward_eq 19 |
 | lane setup WNS / TNS after the clock tree, slow corner | 0 | -0.389 ns / -3.92 ns, hold +0.047 ns | clock stage, runs 21 and 23 (estimate, placement parasitics) |
-| top setup WNS after the clock tree, slow corner | 0 | -0.062 ns (TNS -0.085 ns), hold +0.049 ns | clock stage, run seward_eq 16 (estimate) |
-| lane setup, routed and extracted, slow corner | 0 | -0.582 ns (flow's unscaled extraction, run 27); -0.960 ns, 139 endpoints, TNS -40.2 ns at sign-off (run 27; run 25: -1.126 ns, 225, -59.3 ns) | final stage; sign-off (open) |
-| lane hold, routed and extracted | 0 | +0.193 ns slow, +0.012 ns fast (flow, run 27); +0.015 ns at sign-off (run 27) | final stage; sign-off (met) |
-| top setup and hold, routed and extracted | 0 | +0.201 ns setup, hold +0.081 ns slow and +0.051 ns fast (flow, run 16); setup +0.218 ns and hold +0.066 ns at sign-off (run 16) | final stage; sign-off (met) |
-| flat timing, func | 0 | setup -0.746 ns slow (inside lane 2), hold +0.065 ns fast | `make flat-timing`, runs seward_eq 16 and eq_lane 25 (not run on run 27) |
-| register clock arrival, top, slow corner | as small as the tree allows | clk 0.915 / 2.456 / 2.623 ns, hclk 1.756 / 1.897 / 1.999 ns | `make clock-report`, run seward_eq 16 |
-| register clock arrival, lane, slow corner | about 2 ns | 1.460 / 2.447 / 2.991 ns (min / mean / max) | `make clock-report`, run eq_lane 27 |
-| detailed routing markers | none | 0 at both levels | routing, repair, sizing and skew stages, runs eq_lane 27 and seward_eq 16 |
-| antenna nets | none | 0 at both levels (runs eq_lane 27 and seward_eq 16) | skew and sizing stages; sign-off (met) |
-| transition pins, slow / typical / fast | none | lane 2 / 0 / 0 (one net) and no capacitance pin (run 27; run 25: 5 / 0 / 0 and 1), top 2 / 0 / 0 (run 16) | sign-off (open) |
-| LVS | clean | passes at both levels (top with the lanes as black boxes) | sign-off, runs eq_lane 27 and seward_eq 16 |
-| IR drop | at most 0.5% (top), 1.5% (lane) | passes at both levels | sign-off, runs eq_lane 27 and seward_eq 16 |
-| DRC | clean | lane: main and extra rules pass; top: main rules pass with the lanes as black boxes | sign-off, runs eq_lane 27 and seward_eq 16 |
+| top setup WNS after the clock tree, slow corner | 0 | -0.021 ns (TNS -0.021 ns), hold +0.050 ns | clock stage, run seward_eq 19 (estimate) |
+| lane setup, routed and extracted, slow corner | 0 | -0.555 ns (flow's unscaled extraction, run 28); -0.931 ns, 139 endpoints, TNS -38.7 ns at sign-off (run 28; run 27: -0.960 ns, 139, -40.2 ns; run 25: -1.126 ns, 225, -59.3 ns) | final stage; sign-off (open) |
+| lane hold, routed and extracted | 0 | +0.193 ns slow, +0.029 ns fast (flow, run 28); +0.018 ns at sign-off (run 28) | final stage; sign-off (met) |
+| top setup and hold, routed and extracted | 0 | +0.533 ns setup, hold +0.087 ns slow and +0.050 ns fast (flow, run 19); setup +0.284 ns and hold +0.085 ns at sign-off (run 19) | final stage; sign-off (met) |
+| flat timing, func | 0 | setup -0.523 ns slow (inside lane 0, TNS -24.9 ns), hold +0.076 ns fast | `make flat-timing`, runs seward_eq 19 and eq_lane 28 |
+| register clock arrival, top, slow corner | as small as the tree allows | clk 0.894 / 2.426 / 2.606 ns, hclk 1.724 / 1.813 / 1.910 ns | `make clock-report`, run seward_eq 19 |
+| register clock arrival, lane, slow corner | about 2 ns | 1.454 / 2.444 / 2.988 ns (min / mean / max) | `make clock-report`, run eq_lane 28 |
+| detailed routing markers | none | 0 at both levels | routing, repair, sizing and skew stages, runs eq_lane 28 and seward_eq 19 |
+| antenna nets | none | 0 at both levels (runs eq_lane 28 and seward_eq 19) | skew stages; sign-off (met) |
+| transition pins, slow / typical / fast | none | lane 0 / 0 / 0 and no capacitance pin (run 28; run 27: 2 / 0 / 0, one net; run 25: 5 / 0 / 0 and 1), top 0 / 0 / 0 (run 19; run 16: 2 / 0 / 0) | sign-off (met) |
+| LVS | clean | passes at both levels (top with the lanes as black boxes) | sign-off, runs eq_lane 28 and seward_eq 19 |
+| IR drop | at most 0.5% (top), 1.5% (lane) | passes at both levels | sign-off, runs eq_lane 28 and seward_eq 19 |
+| DRC | clean | lane: main and extra rules pass; top: main rules pass with the lanes as black boxes | sign-off, runs eq_lane 28 and seward_eq 19 |
 
 ## Test command
 
@@ -84,7 +83,7 @@ Run eq_lane 27 is run 23's routed and repaired lane (the flow of commit 212274e,
 make ci
 ```
 
-It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit ffa3759, in a fresh clone with an empty HOME, passed in 787 s ("ci: 8 passed, 0 failed"); the commit after it changes documents, records, the pending rows and runs/signoff.csv only, and was not dry-run. Stages whose inputs have not changed are not rerun.
+It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 6f21ae9, in a fresh clone with an empty HOME, passed in about 17 minutes ("ci: 8 passed, 0 failed"); the commit after it changes the README only. Stages whose inputs have not changed are not rerun.
 
 The flow builds each level in stages under `build/`, which should be a link to a folder outside the checkout: `make LEVEL=eq_lane place`, then `cts`, `global-route`, `route`, `eco` (repair on the routed database), `eco-size` (driver sizing and repeaters on the repaired database's extracted loads, setup repair by sizing, hold repair, and diodes at the gates of nets that still break the antenna rule), `eco-skew` (on sign-off's parasitics: clock buffers on registers that capture failing paths, setup sizing, electrical rounds with memory pins and clock nets, hold repair), `final` (database, netlists, extracted SPEF and reports) and `gds`, and the same for `LEVEL=seward_eq`, which first writes the lane's views from the lane's final database, one corner a session. Own checks: `make check-floorplan`, `make scan-flush NETLIST=...` (every scan chain of a gate netlist shifted in Verilator), `make xprop` (the RTL through reset in Icarus, no unknown control output), `make check-longlife` (the long-life set-up in force in each mode and corner), `make clock-report` (insertion delay and skew of each level's registers), `make flat-timing` (the top with its four lanes in OpenSTA, both modes and both corners), `make band-drc LEVEL=seward_eq` (the kit's DRC deck on the top's own layout with the lanes left empty, after `make band-gds`), `scripts/trunk_report.py` (trunk nets on Metal4 and Metal5 at twice the width and spacing) and `scripts/die_outline.py` (the lane and die outline that the routed lane's cell area gives at 52%). `make signoff` rebuilds both levels to GDS, runs `signoff run` at both levels and the own checks, and writes build/signoff/summary.txt.
 
