@@ -211,6 +211,11 @@ Own checks on run seward_eq 19 with run eq_lane 28's lanes:
   hclk 1.724 / 1.813 / 1.910 ns; fast clk 0.467 / 1.125 / 1.232 ns, hclk 0.792 / 0.839 /
   0.883 ns.
 - ``scripts/trunk_report.py``: FAIL, 13 items (10 on run 16).
+- ``make scan-flush`` on the top's and the lane's final netlists: PASS, 16 chains, 34,709 scan
+  flops, 2,630 shift cycles (build 1,832 s, flush 91 s).
+- ``make check-longlife``: PASS at both corners.
+- ``make xprop``: PASS, 6 outputs known in reset and for 800 clk cycles after it (RTL, not the
+  layout).
 
 The whole run with --record (``signoff run signoff/seward_eq.toml --record``) says::
 
