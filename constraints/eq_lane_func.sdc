@@ -35,6 +35,19 @@ set outputs [get_ports -filter "direction == output" {car_* llr_* snr_* init_* i
 set_output_delay {*}$core -max $outside_ns $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
+# Multicycle paths, func mode only (in shift mode the scan multiplexers take no functional data).
+# u_inverter's d1_value and d1_block load once a frame, at phases 17 and 18, and reach a
+# multiplier's operand register only through block rounder 0's default input and its pick at
+# INV_D2 (phase 22, four edges after phase 18); at INV_N, where multiplier 3 takes the same
+# rounder's result, the rounder's select takes det H. Setup is checked four edges after launch
+# and hold at the launch edge, as for a one-cycle path. Proof: u_inverter's assertion that neither
+# register changed at any of the three edges before a capture that may take them, which every
+# run of the testbench evaluates (specification, "Multicycle paths").
+set d1_registers [get_cells {u_inverter.d1_value*_reg u_inverter.d1_block*_reg}]
+set operand_registers [get_cells {u_pool.g_mult*.u_mult.a_q*_reg u_pool.g_mult*.u_mult.b_q*_reg}]
+set_multicycle_path 4 -setup -from $d1_registers -to $operand_registers
+set_multicycle_path 3 -hold -from $d1_registers -to $operand_registers
+
 # scan chains
 set_input_delay {*}$core -max $outside_ns [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]

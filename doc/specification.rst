@@ -113,3 +113,10 @@ RTL freeze
 ----------
 
 The RTL under rtl/ is frozen at commit b1b313d. The first full pass, in which both levels were routed, extracted and taken through a whole sign-off run, called for one RTL change: the lane's assertions start after the first clock edge, because the top's gate-level simulation from random starts failed every run at that edge, before the reset register that the top drives into each lane had been cleared (commit b1b313d). The logic is that of commit af99e5e. The pass's other misses are met in the flow: register names in synthesis (the rtl check), the rows' and memories' spacing (NW.b1 in DRC) and the lane's clock tree (setup), as the run records "First routed pass" and "Lane H-tree and second full pass" give. A later change to the RTL needs a reason from a report, a review row or a failing test, and ends the freeze.
+
+The lane's sign-off timing report on run eq_lane 28 ended the freeze for one change (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)", section "What the failing paths start from"). Setup failed on 139 endpoints, and the two largest classes ran through u_inverter's shared block rounders into the multipliers' operand registers: from the phase word u_schedule.tail_at, which reached the rounders' input selects through its decode and about 1.35 ns of fan-out buffering, and from d1_value. u_inverter now takes the selects of its two block rounders, its pair search and its top search from registers of their own, loaded a phase ahead from the rotating phase word and ANDed with the valid bit of the stage that reads them. Every register that loads from these units, and every operand pick of a rounder's result, loads only while its stage is valid, so no value that is loaded changes; an assertion holds each registered select to the decode of the present phase, and the testbench's LLR words stay equal to the model's.
+
+Multicycle paths
+----------------
+
+u_inverter's d1_value loads at phase 17 and d1_block at phase 18, once a frame. Both reach a multiplier's operand register only through block rounder 0's default input, which an operand takes at phase 22 (INV_D2, multiplier 2's pick); at phase 7 (INV_N), where multiplier 3 takes the same rounder's result, the rounder's select takes det H. The lane's func constraints therefore check setup on these paths four edges after launch, and hold at the launch edge. An assertion in u_inverter states it: wherever an operand may take rounder 0's result of d1 (stage A valid, phase 7 or 22, no other rounder input selected), neither register has changed at any of the three edges before. Verilator evaluates the assertion on every run of the testbench, and moving d1_block's load to phase 20 makes it fire.

@@ -176,6 +176,14 @@ module lane_inverter
 
     logic a_valid;
     logic b_valid;
+
+    // phase selects of the block rounders, the pair search and the top search, registered a phase
+    // ahead (below, after the stages' valid bits)
+    logic [2:0] round_sel;
+    logic [3:0] r0_sel;
+    logic [1:0] r1_sel;
+    logic [2:0] pair_sel;
+    logic       top_sel;
     logic a_clock [0:31];
     logic b_clock [0:31];
 
@@ -677,10 +685,10 @@ module lane_inverter
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            top_term[i] = at[TOP0] ? term[0][i] : term[1][i];
+            top_term[i] = top_sel ? term[0][i] : term[1][i];
         end
         for (int i = 0; i < 3; i++) begin
-            top_exp[i] = at[TOP0] ? term_exp[0][i] : term_exp[1][i];
+            top_exp[i] = top_sel ? term_exp[0][i] : term_exp[1][i];
         end
         // the diagonal terms are never negative
         for (int i = 0; i < 2; i++) begin
@@ -908,13 +916,13 @@ module lane_inverter
     always_comb begin
         pair_first  = sum01[0];
         pair_second = sum01[1];
-        if (at[INV_DETH + MULT_LATENCY + 1]) begin
+        if (pair_sel[0]) begin
             pair_first  = 36'(deth[0]);
             pair_second = 36'(deth[1]);
-        end else if (at[INV_K0 + 2 + MULT_LATENCY] || at[INV_K1 + 2 + MULT_LATENCY]) begin
+        end else if (pair_sel[1]) begin
             pair_first  = 36'(kernel[2]);
             pair_second = 36'(kernel[3]);
-        end else if (at[TOP0] || at[INV_D2 + MULT_LATENCY]) begin
+        end else if (pair_sel[2]) begin
             pair_first  = 36'(top_term[2]);
             pair_second = 36'(top_term[3]);
         end
@@ -942,41 +950,41 @@ module lane_inverter
         block_amount[0] = d1_block;
         block_value[1]  = sum01[0];
         block_amount[1] = block01;
-        if (at[1]) begin
+        if (round_sel[0]) begin
             block_value[0]  = 36'(hold_power[0]);
             block_amount[0] = n_shift[0];
-        end else if (at[INV_N]) begin
+        end else if (round_sel[1]) begin
             block_value[0]  = 36'(deth[0]);
             block_amount[0] = deth_shift;
-        end else if (at[KM0] || at[KM1]) begin
+        end else if (round_sel[2]) begin
             block_value[0]  = 36'(kernel[0]);
             block_amount[0] = k_block[0];
-        end else if (at[INV_N + MULT_LATENCY + 3]) begin
+        end else if (r0_sel[0]) begin
             block_value[0]  = 36'(n_value);
             block_amount[0] = n_block;
-        end else if (at[KM0 + 2] || at[KM1 + 1]) begin
+        end else if (r0_sel[1]) begin
             block_value[0]  = 36'(kernel[3]);
             block_amount[0] = k_block[2];
-        end else if (at[M_BLOCK + 3]) begin
+        end else if (r0_sel[2]) begin
             block_value[0]  = sum11;
             block_amount[0] = block11;
-        end else if (at[M_BLOCK + 4]) begin
+        end else if (r0_sel[3]) begin
             block_value[0]  = sum01[1];
             block_amount[0] = block01;
         end
-        if (at[1]) begin
+        if (round_sel[0]) begin
             block_value[1]  = 36'(hold_power[1]);
             block_amount[1] = n_shift[1];
-        end else if (at[INV_N]) begin
+        end else if (round_sel[1]) begin
             block_value[1]  = 36'(deth[1]);
             block_amount[1] = deth_shift;
-        end else if (at[KM0] || at[KM1]) begin
+        end else if (round_sel[2]) begin
             block_value[1]  = 36'(kernel[1]);
             block_amount[1] = k_block[1];
-        end else if (at[KM0 + 1] || at[KM1 + 1]) begin
+        end else if (r1_sel[0]) begin
             block_value[1]  = 36'(kernel[2]);
             block_amount[1] = k_block[2];
-        end else if (at[M_BLOCK + 2]) begin
+        end else if (r1_sel[1]) begin
             block_value[1]  = sum00;
             block_amount[1] = block00;
         end
@@ -1039,6 +1047,58 @@ module lane_inverter
             b_valid <= 1'b0;
         end else if (at[31]) begin
             b_valid <= a_valid;
+        end
+    end
+
+    // Phase selects of the two block rounders, the pair search and the top search, registered a
+    // phase ahead. The phase word rotates, so the next cycle's phase is known a cycle early, and
+    // each select comes from a register of its own beside its mux rather than through the phase
+    // word's decode and fan-out across the lane. Each select is its phases ANDed with the valid bit
+    // of the stage that reads it at those phases. Every register that loads from a rounder or a
+    // search, and every operand pick of a rounder's result, loads only while that stage is valid,
+    // and no two selects of one mux share a phase, so the valid term changes nothing that is
+    // loaded; without it, a select of a single phase would equal a bit of the phase word, and
+    // synthesis would merge the two registers. The selects that both rounders share are one
+    // register each, since synthesis would merge two equal ones. An assertion below holds every select to the same
+    // decode of the present phase.
+    function automatic logic [12:0] selects_of(input logic [31:0] phase, input logic a_on, input logic b_on);
+        logic [2:0] both;
+        logic [3:0] r0;
+        logic [1:0] r1;
+        logic [2:0] pair;
+        logic       top;
+        // inputs that both rounders take at one phase: the error powers, det H and the kernel squares
+        both[0] = a_on && phase[1];
+        both[1] = a_on && phase[INV_N];
+        both[2] = a_on && (phase[KM0] || phase[KM1]);
+        r0[0]   = a_on && phase[INV_N + MULT_LATENCY + 3];
+        r0[1]   = a_on && (phase[KM0 + 2] || phase[KM1 + 1]);
+        r0[2]   = b_on && phase[M_BLOCK + 3];
+        r0[3]   = b_on && phase[M_BLOCK + 4];
+        r1[0]   = a_on && (phase[KM0 + 1] || phase[KM1 + 1]);
+        r1[1]   = b_on && phase[M_BLOCK + 2];
+        pair[0] = a_on && phase[INV_DETH + MULT_LATENCY + 1];
+        pair[1] = a_on && (phase[INV_K0 + 2 + MULT_LATENCY] || phase[INV_K1 + 2 + MULT_LATENCY]);
+        pair[2] = a_on && (phase[TOP0] || phase[INV_D2 + MULT_LATENCY]);
+        top     = a_on && phase[TOP0];
+        return {both, r0, r1, pair, top};
+    endfunction
+
+    logic [12:0] selects_next;
+
+    // the phase word, a_valid and b_valid as they stand after the next edge
+    assign selects_next = selects_of({tail_at[30:0], tail_at[31]}, at[31] ? a_take : a_valid,
+                                     at[31] ? a_valid : b_valid);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            round_sel <= '0;
+            r0_sel    <= '0;
+            r1_sel    <= '0;
+            pair_sel  <= '0;
+            top_sel   <= 1'b0;
+        end else begin
+            {round_sel, r0_sel, r1_sel, pair_sel, top_sel} <= selects_next;
         end
     end
 
@@ -1337,6 +1397,25 @@ module lane_inverter
         else $error("inverter handoff overrun");
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(a_valid && at[31] && write_request && !write_taken))
         else $error("map write still pending");
+
+    // the registered phase selects equal their decode of the present phase and valid bits
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        {round_sel, r0_sel, r1_sel, pair_sel, top_sel} == selects_of(tail_at, a_valid, b_valid))
+        else $error("phase selects %h apart from phase %0d", {round_sel, r0_sel, r1_sel, pair_sel, top_sel}, tail_phase);
+
+    // Multicycle paths from d1_value and d1_block into the multiplier operands. Both reach an
+    // operand only through rounder 0's default input (no round_sel or r0_sel bit set) and a pick of its result
+    // (multiplier 3 at INV_N, multiplier 2 at INV_D2). The lane's func constraints give these
+    // paths four cycles for setup; this holds them to it: wherever an operand may take rounder 0's
+    // result of d1, neither register has changed at any of the three edges before its capture.
+    logic d1_picked;
+
+    assign d1_picked = a_valid && (at[INV_N] || at[INV_D2]) && round_sel == '0 && r0_sel == '0;
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        d1_picked |-> $stable(d1_value) && $stable(d1_block) && $past($stable(d1_value)) && $past($stable(d1_block))
+                      && $past($stable(d1_value), 2) && $past($stable(d1_block), 2))
+        else $error("d1 changed within three cycles of its operand capture at phase %0d", tail_phase);
 
     // operands on the tail multipliers, each source gated by its phase and ORed, since the phases never overlap
     logic signed [15:0] k0_cross [0:2][0:1];

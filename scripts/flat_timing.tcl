@@ -113,6 +113,57 @@ foreach line [split $sdc_log "\n"] {
     }
 }
 
+# The lane's own exceptions hold inside each lane. They are read from the lane's SDC of the same
+# mode, so that no copy here can drift from it: each 'set NAME [get_cells {PATTERNS}]' line gives
+# a set of registers, and each set_multicycle_path between two such sets is applied again with
+# every lane's instance name in front of the patterns. Any other exception in the lane's SDC,
+# or a line of this kind that can't be read, stops the run.
+proc apply_lane_exceptions {sdc lanes} {
+    set channel [open $sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set sets [dict create]
+    foreach line $lines {
+        if {[regexp {^set (\w+) \[get_cells \{([^\}]*)\}\]$} $line -> name patterns]} {
+            dict set sets $name $patterns
+        }
+    }
+    set applied 0
+    foreach line $lines {
+        if {[regexp {^\s*(set_false_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups)} $line]} {
+            fail "the lane's exception has no flat form here: $line"
+        }
+        if {![regexp {^\s*set_multicycle_path} $line]} {
+            continue
+        }
+        if {![regexp {^set_multicycle_path (\d+) (-setup|-hold) -from \$(\w+) -to \$(\w+)$} $line -> cycles kind from to]
+                || ![dict exists $sets $from] || ![dict exists $sets $to]} {
+            fail "the lane's exception can't be read: $line"
+        }
+        foreach lane $lanes {
+            set prefix [get_full_name $lane]
+            foreach side {from to} {
+                set cells($side) {}
+                foreach pattern [dict get $sets [set $side]] {
+                    set found [get_cells -quiet $prefix/$pattern]
+                    if {[llength $found] == 0} {
+                        fail "the lane's exception names $pattern, which $prefix lacks"
+                    }
+                    lappend cells($side) {*}$found
+                }
+            }
+            set_multicycle_path $cycles $kind -from $cells(from) -to $cells(to)
+        }
+        incr applied
+    }
+    return $applied
+}
+set lane_sdc constraints/eq_lane_$mode.sdc
+if {![file readable $lane_sdc]} {
+    fail "missing $lane_sdc"
+}
+puts "flat $mode $corner: [apply_lane_exceptions $lane_sdc $lanes] exceptions of $lane_sdc applied in each of [llength $lanes] lanes"
+
 set unjudged {}
 foreach clock [all_clocks] {
     set clock_name [get_property $clock name]

@@ -346,12 +346,14 @@ load_new_nets [dict get $signoff_capacitance_scale slow]
 repair_timing -setup -sequence sizeup -skip_last_gasp -setup_margin $skew_target -repair_tns 100
 report_corner_slack "after setup sizing"
 
-# Electrical rounds about 6% inside sign-off: the slow corner's capacitance read at 1.19 times
-# the extraction, against sign-off's 1.12, with clock nets included. Memory pins have their own
-# transition limit (0.595 ns on the data inputs), which an SDC cannot tighten for one pin.
+# Electrical rounds about 6% inside sign-off: the slow corner's capacitance read at 1.19 times the
+# extraction, against sign-off's 1.12, with clock nets included. The new nets get their pin-box
+# loads again before each round, so that a net that a round splits with repeaters is read on its new
+# pins in the next one (on run eq_lane 28, with the loads set once, two hold delay cells' nets kept
+# the whole net's load and were given repeaters twice). Memory pins have their own transition limit
+# (0.595 ns on the data inputs), which an SDC cannot tighten for one pin.
 read_scaled_spef slow 1.19
-load_new_nets 1.19
-lassign [size_for_limits skew 4 1 1] resized repeater_count repeated_nets
+lassign [size_for_limits skew 4 1 1 {load_new_nets 1.19}] resized repeater_count repeated_nets
 puts "electrical: $resized drivers resized or repeated, $repeater_count repeaters on $repeated_nets nets"
 read_scaled_spef slow [dict get $signoff_capacitance_scale slow]
 
@@ -363,8 +365,7 @@ report_corner_slack "after hold repair, new nets on pin-box loads"
 # register's input at 0.811 ns against 0.8 ns at sign-off, since its new net read as pins alone
 # in the last electrical round. That round now reads the new nets on their pin-box loads.
 read_scaled_spef slow 1.19
-load_new_nets 1.19
-lassign [size_for_limits skew_after_hold 2 1 1] resized repeater_count repeated_nets
+lassign [size_for_limits skew_after_hold 2 1 1 {load_new_nets 1.19}] resized repeater_count repeated_nets
 puts "electrical after hold repair: $resized drivers resized or repeated, $repeater_count repeaters on $repeated_nets nets"
 read_scaled_spef slow [dict get $signoff_capacitance_scale slow]
 load_new_nets [dict get $signoff_capacitance_scale slow]

@@ -188,12 +188,15 @@ proc insert_repeaters {net driver} {
 # driver has none gets repeaters, once. with_clocks takes clock nets in too (the trunk aside);
 # repeat_fixed gives repeaters to nets whose driver is placed FIRM or is dont-touch, which are
 # otherwise left alone. Returns the drivers changed, the repeaters and the nets that got them.
-proc size_for_limits {prefix rounds {with_clocks 0} {repeat_fixed 0}} {
+proc size_for_limits {prefix rounds {with_clocks 0} {repeat_fixed 0} {before_round {}}} {
     global build
     set block [ord::get_db_block]
     set resized 0
     set repeated [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
+        if {$before_round ne ""} {
+            uplevel #0 $before_round
+        }
         set report $build/reports/${prefix}_round_$round.txt
         report_check_types -max_slew -max_capacitance -violators > $report
         lassign [violating_nets $report $with_clocks] nets listed
