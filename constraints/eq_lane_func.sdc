@@ -36,15 +36,26 @@ set_output_delay {*}$core -max $outside_ns $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # Multicycle paths, func mode only (in shift mode the scan multiplexers take no functional data).
-# u_inverter's d1_value and d1_block load once a frame, at phases 17 and 18, and reach a
-# multiplier's operand register only through block rounder 0's default input and its pick at
-# INV_D2 (phase 22, four edges after phase 18); at INV_N, where multiplier 3 takes the same
-# rounder's result, the rounder's select takes det H. Setup is checked four edges after launch
-# and hold at the launch edge, as for a one-cycle path. Proof: u_inverter's assertion that neither
-# register changed at any of the three edges before a capture that may take them, which every
-# run of the testbench evaluates (specification, "Multicycle paths").
-set d1_registers [get_cells {u_inverter.d1_value*_reg u_inverter.d1_block*_reg}]
+# A multiplier's operand register takes a result of u_inverter's block rounders only at INV_N
+# (phase 7: multipliers 3 and 4, det H) and at INV_D2 (phase 22: multiplier 2, rounder 0's
+# default input d1). Setup is checked the given number of edges after launch, and hold at the
+# launch edge, as for a one-cycle path. Proof: u_inverter's assertions that none of these
+# registers changed at the edges that the cycles cover before a capture that may take a rounder's
+# result, which every run of the testbench evaluates (specification, "Multicycle paths").
 set operand_registers [get_cells {u_pool.g_mult*.u_mult.a_q*_reg u_pool.g_mult*.u_mult.b_q*_reg}]
+# The rounders' select registers: the last select to change before INV_D2 falls at phase 19,
+# and det H's select rises at phase 5, two phases ahead of INV_N: three edges each.
+set select_registers [get_cells {u_inverter.round_sel*_reg u_inverter.r0_sel*_reg u_inverter.r1_sel*_reg}]
+set_multicycle_path 3 -setup -from $select_registers -to $operand_registers
+set_multicycle_path 2 -hold -from $select_registers -to $operand_registers
+# det H and its block shift load at phases 4 and 5 and reach an operand only at INV_N: two edges
+# from the shift, three from det H.
+set det_registers [get_cells {u_inverter.deth*_reg}]
+set_multicycle_path 2 -setup -from $det_registers -to $operand_registers
+set_multicycle_path 1 -hold -from $det_registers -to $operand_registers
+# d1_value and d1_block load at phases 17 and 18 and reach an operand only at INV_D2: four edges
+# from d1_block, five from d1_value.
+set d1_registers [get_cells {u_inverter.d1_value*_reg u_inverter.d1_block*_reg}]
 set_multicycle_path 4 -setup -from $d1_registers -to $operand_registers
 set_multicycle_path 3 -hold -from $d1_registers -to $operand_registers
 

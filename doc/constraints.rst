@@ -214,7 +214,7 @@ In shift mode the tester's 10 ns and up to 10 ns of the top's wiring lie outside
 Exceptions
 ----------
 
-Every exception has its reason in a comment right above it in the SDC. No clock group is set, and no false path removes a setup check between the clocks. The one multicycle path lies inside the lane's core clock and rests on an assertion that every run of the testbench evaluates; the bad-input runs that make it fire are in the record "Registered rounder selects and the d1 multicycle path (run eq_lane 29)".
+Every exception has its reason in a comment right above it in the SDC. No clock group is set, and no false path removes a setup check between the clocks. The multicycle paths lie inside the lane's core clock and rest on assertions that every run of the testbench evaluates; the bad-input runs that make them fire are in the record "Registered rounder selects and multicycle operand paths (run eq_lane 29)".
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +246,15 @@ Every exception has its reason in a comment right above it in the SDC. No clock 
    * - set_false_path -hold from zc_in
      - top, both
      - the synchronizer takes an edge at any clock edge
-   * - set_multicycle_path 4 -setup and 3 -hold from u_inverter's d1_value and d1_block registers to the multipliers' operand registers
+   * - set_multicycle_path 3 -setup and 2 -hold from u_inverter's rounder select registers to the multipliers' operand registers
      - lane, func
-     - the two registers load once a frame, at phases 17 and 18, and an operand takes the block rounder's result from them only at phase 22; the lane's assertion in u_inverter holds both stable for the three edges before every such capture (specification, "Multicycle paths")
+     - an operand takes a block rounder's result only at phases 7 and 22, and no select changes at the two edges before either (specification, "Multicycle paths"; u_inverter's assertion)
+   * - set_multicycle_path 2 -setup and 1 -hold from u_inverter's deth and deth_shift registers to the operand registers
+     - lane, func
+     - they load at phases 4 and 5 and reach an operand only at phase 7 (same section and assertion)
+   * - set_multicycle_path 4 -setup and 3 -hold from u_inverter's d1_value and d1_block registers to the operand registers
+     - lane, func
+     - they load at phases 17 and 18 and reach an operand only at phase 22 (same section and assertion)
 
 The asynchronous inputs also carry a zero input delay on the clock of their synchronizer. It only gives the timer a start for the maximum delay, which then replaces the setup check, so the flow's check for unconstrained endpoints stays clean.
 

@@ -114,9 +114,15 @@ RTL freeze
 
 The RTL under rtl/ is frozen at commit b1b313d. The first full pass, in which both levels were routed, extracted and taken through a whole sign-off run, called for one RTL change: the lane's assertions start after the first clock edge, because the top's gate-level simulation from random starts failed every run at that edge, before the reset register that the top drives into each lane had been cleared (commit b1b313d). The logic is that of commit af99e5e. The pass's other misses are met in the flow: register names in synthesis (the rtl check), the rows' and memories' spacing (NW.b1 in DRC) and the lane's clock tree (setup), as the run records "First routed pass" and "Lane H-tree and second full pass" give. A later change to the RTL needs a reason from a report, a review row or a failing test, and ends the freeze.
 
-The lane's sign-off timing report on run eq_lane 28 ended the freeze for one change (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)", section "What the failing paths start from"). Setup failed on 139 endpoints, and the two largest classes ran through u_inverter's shared block rounders into the multipliers' operand registers: from the phase word u_schedule.tail_at, which reached the rounders' input selects through its decode and about 1.35 ns of fan-out buffering, and from d1_value. u_inverter now takes the selects of its two block rounders, its pair search and its top search from registers of their own, loaded a phase ahead from the rotating phase word and ANDed with the valid bit of the stage that reads them. Every register that loads from these units, and every operand pick of a rounder's result, loads only while its stage is valid, so no value that is loaded changes; an assertion holds each registered select to the decode of the present phase, and the testbench's LLR words stay equal to the model's.
+The lane's sign-off timing report on run eq_lane 28 ended the freeze for one change (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)", section "What the failing paths start from"). Setup failed on 139 endpoints, and the two largest classes ran through u_inverter's shared block rounders into the multipliers' operand registers: from the phase word u_schedule.tail_at, which reached the rounders' input selects through its decode and about 1.35 ns of fan-out buffering, and from d1_value. u_inverter now takes the selects of its two block rounders, its pair search and its top search from registers of their own, loaded a phase ahead from the rotating phase word and ANDed with the valid bit of the stage that reads them. Every register that loads from these units, and every operand pick of a rounder's result, loads only while its stage is valid, so no value that is loaded changes; det H's select is set from two phases ahead of INV_N, where neither rounder's result is read, so that the operand paths from the selects are multicycle paths (below). u_tracker likewise takes its error-row select from a register loaded a phase ahead, since 28 of the failing endpoints at the placement of the first build of this change (run eq_lane 29) were its error registers, launched by the frame phase. Assertions hold each registered select to the decode of the present phase, and the testbench's LLR words stay equal to the model's.
 
 Multicycle paths
 ----------------
 
-u_inverter's d1_value loads at phase 17 and d1_block at phase 18, once a frame. Both reach a multiplier's operand register only through block rounder 0's default input, which an operand takes at phase 22 (INV_D2, multiplier 2's pick); at phase 7 (INV_N), where multiplier 3 takes the same rounder's result, the rounder's select takes det H. The lane's func constraints therefore check setup on these paths four edges after launch, and hold at the launch edge. An assertion in u_inverter states it: wherever an operand may take rounder 0's result of d1 (stage A valid, phase 7 or 22, no other rounder input selected), neither register has changed at any of the three edges before. Verilator evaluates the assertion on every run of the testbench, and moving d1_block's load to phase 20 makes it fire.
+A multiplier's operand register takes a result of u_inverter's two block rounders only at phase 7 (INV_N: multipliers 3 and 4, det H from both rounders) and at phase 22 (INV_D2: multiplier 2, rounder 0's default input, d1). Every other input of the rounders is read by an inverter register alone. The lane's func constraints therefore check setup on three path classes into the operand registers later than one cycle, and hold at the launch edge:
+
+- from the rounders' select registers (round_sel, r0_sel, r1_sel), three edges: det H's select is set from phase 5, two phases ahead of INV_N, where neither rounder's result is read, and the last select to change before INV_D2 falls after phase 19;
+- from det H (deth, loaded at phase 4) and its block shift (deth_shift, phase 5), two edges;
+- from d1_value (phase 17) and d1_block (phase 18), four edges.
+
+Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone, or that loads d1_block at phase 20 or det H's shift at phase 6, makes them fire (record "Registered rounder selects and multicycle operand paths (run eq_lane 29)").

@@ -1067,9 +1067,11 @@ module lane_inverter
         logic [1:0] r1;
         logic [2:0] pair;
         logic       top;
-        // inputs that both rounders take at one phase: the error powers, det H and the kernel squares
+        // inputs that both rounders take at one phase: the error powers, det H and the kernel squares.
+        // det H is selected from two phases ahead of INV_N, where neither rounder's result is read,
+        // so that its select has settled for three edges when the operands take the result.
         both[0] = a_on && phase[1];
-        both[1] = a_on && phase[INV_N];
+        both[1] = a_on && (phase[INV_N - 2] || phase[INV_N - 1] || phase[INV_N]);
         both[2] = a_on && (phase[KM0] || phase[KM1]);
         r0[0]   = a_on && phase[INV_N + MULT_LATENCY + 3];
         r0[1]   = a_on && (phase[KM0 + 2] || phase[KM1 + 1]);
@@ -1403,14 +1405,25 @@ module lane_inverter
         {round_sel, r0_sel, r1_sel, pair_sel, top_sel} == selects_of(tail_at, a_valid, b_valid))
         else $error("phase selects %h apart from phase %0d", {round_sel, r0_sel, r1_sel, pair_sel, top_sel}, tail_phase);
 
-    // Multicycle paths from d1_value and d1_block into the multiplier operands. Both reach an
-    // operand only through rounder 0's default input (no round_sel or r0_sel bit set) and a pick of its result
-    // (multiplier 3 at INV_N, multiplier 2 at INV_D2). The lane's func constraints give these
-    // paths four cycles for setup; this holds them to it: wherever an operand may take rounder 0's
-    // result of d1, neither register has changed at any of the three edges before its capture.
+    // Multicycle paths through the block rounders into the multiplier operands. An operand takes a
+    // rounder's result only at INV_N (multipliers 3 and 4, det H) and at INV_D2 (multiplier 2,
+    // rounder 0's default input, d1). The lane's func constraints give the paths from the
+    // rounders' select registers three cycles for setup, from det H and its shift two, and from
+    // d1_value and d1_block four; these hold them to it: wherever an operand may take a rounder's
+    // result, none of those registers has changed at the edges that the cycles cover.
+    logic rounder_picked;
     logic d1_picked;
 
-    assign d1_picked = a_valid && (at[INV_N] || at[INV_D2]) && round_sel == '0 && r0_sel == '0;
+    assign rounder_picked = a_valid && (at[INV_N] || at[INV_D2]);
+    assign d1_picked      = rounder_picked && round_sel == '0 && r0_sel == '0;
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        rounder_picked |-> $stable({round_sel, r0_sel, r1_sel}) && $past($stable({round_sel, r0_sel, r1_sel})))
+        else $error("rounder select changed within two cycles of an operand capture at phase %0d", tail_phase);
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        rounder_picked |-> $stable(deth[0]) && $stable(deth[1]) && $stable(deth_shift))
+        else $error("det H changed within a cycle of an operand capture at phase %0d", tail_phase);
 
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         d1_picked |-> $stable(d1_value) && $stable(d1_block) && $past($stable(d1_value)) && $past($stable(d1_block))

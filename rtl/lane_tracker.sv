@@ -207,8 +207,17 @@ module lane_tracker
     logic signed [31:0] e_full_re;
     logic signed [31:0] e_full_im;
 
-    // y 2^10 - H d + 32 as one sum of the products, so that a single carry chain follows the adder tree
-    assign error_row = phase == 3'(TRACK_HD1 + MULT_LATENCY);
+    // y 2^10 - H d + 32 as one sum of the products, so that a single carry chain follows the adder tree.
+    // The row select is registered a phase ahead, so that it comes from a register beside the adder
+    // rather than through the frame phase's fan-out across the lane (28 of these registers were
+    // among the lane's failing endpoints at placement on run eq_lane 29, from u_schedule.tail_phase).
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_row <= 1'b0;
+        end else begin
+            error_row <= phase == 3'(TRACK_HD1 + MULT_LATENCY - 1);
+        end
+    end
     assign e_full_re = ((32'(error_row ? y_re[1] : y_re[0]) <<< 10) + 32'sd32
                         - product[0] + product[2] - product[3] + product[5]) >>> 6;
     assign e_full_im = ((32'(error_row ? y_im[1] : y_im[0]) <<< 10) + 32'sd32
@@ -410,6 +419,10 @@ module lane_tracker
     // checks start after the first edge, when the top's reset register has acted
     logic checks_armed = 1'b0;
     always @(posedge clk) checks_armed <= 1'b1;
+
+    // the registered row select equals its decode of the present phase
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) error_row == (phase == 3'(TRACK_HD1 + MULT_LATENCY)))
+        else $error("tracker error row select apart from phase %0d", phase);
 
     for (genvar r = 0; r < 2; r++) begin : g_loop_check
         assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) step_on && phase == 3'(TRACK_HD0 + r) |-> row_age[r] == 4'd0)
