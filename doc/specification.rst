@@ -125,4 +125,4 @@ A multiplier's operand register takes a result of u_inverter's two block rounder
 - from det H (deth, loaded at phase 4) and its block shift (deth_shift, phase 5), two edges;
 - from d1_value (phase 17) and d1_block (phase 18), four edges.
 
-Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone, or that loads d1_block at phase 20 or det H's shift at phase 6, makes them fire (record "Registered rounder selects and multicycle operand paths (run eq_lane 29)").
+Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone, or that loads d1_block at phase 20 or det H's shift at phase 6, makes them fire (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)").

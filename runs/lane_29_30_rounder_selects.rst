@@ -1,0 +1,134 @@
+Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)
+================================================================================
+
+Cause
+-----
+
+Run eq_lane 28's whole sign-off left only setup open: -0.931 ns on 139 of 15,853 endpoints.
+Grouped by launch (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its
+views (run seward_eq 19)", section "What the failing paths start from"), the two largest
+classes ran through u_inverter's two shared block rounders into the multipliers' operand
+registers: from the phase word u_schedule.tail_at (63 endpoints, to -0.764 ns), which reached
+the rounders' input selects through a decode and about 1.35 ns of fan-out buffering, and from
+u_inverter.d1_value (38 endpoints, to -0.960 ns), which the schedule reads only several cycles
+after it loads. A third class ran from u_pool's products into u_tracker (30, to -0.424 ns).
+
+This machine started without the build folder, so the lane had to be rebuilt from synthesis
+in any case; both changes below went into that rebuild.
+
+First change (commit 6cb4f94), run eq_lane 29
+---------------------------------------------
+
+- u_inverter takes the selects of its two block rounders, its pair search and its top search
+  from registers of their own (round_sel, r0_sel, r1_sel, pair_sel, top_sel), loaded a phase
+  ahead from the rotating phase word. Each select is its phases ANDed with the valid bit of the
+  stage that reads the unit at those phases; every register that loads from these units, and
+  every operand pick of a rounder's result, loads only while that stage is valid, so nothing
+  that is loaded changes. Without the valid term a select of a single phase would equal a bit
+  of the phase word, and synthesis merges equal registers: a first synthesis with one select
+  register per rounder merged the three selects that both rounders share (r0_sel[0..2] were
+  missing from the netlist), so those are now one register each (round_sel).
+- The lane's func SDC gives the paths from d1_value and d1_block into the operand registers
+  four cycles for setup (hold at the launch edge), held by a new assertion in u_inverter.
+- An assertion holds every registered select to the decode of the present phase.
+
+Run eq_lane 29 is the lane flow of that commit at 8 threads from synthesis (97 s), floorplan
+(11 s), global placement (202 s), placement (383 s) and the clock stage (978 s; a bench and a
+sign-off run of the top's function checks shared the machine). It was stopped after the clock
+stage, since the clock stage's worst class was still the rounders' paths into the operands,
+now launched by the new select registers.
+
+Placement (placement estimates, ideal clocks): WNS -0.821 ns, TNS -14.2 ns. Failing endpoints by
+launch and capture group (a scratch OpenSTA session on 3_place.odb with the flow's SDC and
+estimates, slow corner)::
+
+   failing endpoints: 83
+   u_maps.u_noise.u_macro/A_DOUT[] -> u_maps.u_noise.rdata[]                 2   -0.821
+   u_inverter.r1_sel[] -> u_pool.g_mult[].u_mult.a_q[]                      11   -0.562
+   u_inverter.r1_sel[] -> u_pool.g_mult[].u_mult.b_q[]                      10   -0.488
+   u_schedule.tail_phase[] -> u_tracker.g_error[].held_re[]                 28   -0.325
+   u_maps.u_channel_high.u_macro/A_DOUT[] -> u_maps.u_channel_high.rdata[]   8   -0.308
+   u_inverter.r0_sel[] -> u_pool.g_mult[].u_mult.b_q[]                       2   -0.201
+   u_inverter.top_sel -> u_inverter.deth_shift[]                             1   -0.143
+   (7 more groups of 1 to 6 endpoints, -0.143 ns and better)
+
+No d1_value path and no tail_at path into the rounders fails. The worst operand path starts at
+u_inverter.r1_sel[1]_reg (0.360 ns clock to output), crosses four fan-out buffers to 1.128 ns,
+and then the rounder, to 8.677 ns at u_pool.g_mult[4].u_mult.a_q[3]_reg/D against 8.115 ns
+required: the registered select saves the decode, but the select still drives 41 multiplexer
+inputs in each rounder.
+
+Clock stage: WNS -0.676 ns, TNS -20.2 ns, hold +0.049 ns after 256 hold buffers, 92,757 cells,
+1,354,065 um2. Failing internal endpoints by group (the same scratch session on 4_cts.odb with
+propagated clocks)::
+
+   u_inverter.r1_sel[] -> u_pool.g_mult[].u_mult.a_q[]                      16   -0.642
+   u_inverter.r1_sel[] -> u_pool.g_mult[].u_mult.b_q[]                      15   -0.587
+   u_inverter.r0_sel[] -> u_pool.g_mult[].u_mult.b_q[]                      13   -0.393
+   u_inverter.r0_sel[] -> u_pool.g_mult[].u_mult.a_q[]                      14   -0.242
+   u_pool.g_mult[].u_mult.product[] -> u_inverter.g_diag[].held_mant[]     10   -0.097
+   u_maps.u_noise.u_macro/A_DOUT[] -> u_maps.u_noise.rdata[]                 1   -0.095
+   u_pool.g_mult[].u_mult.product[] -> u_inverter.g_diag[].held_exp[]      10   -0.092
+
+The scratch session read the SDC before it set the clocks propagated, so its port budgets
+counted from ideal clocks and it listed the lane's output ports as failing by up to 1.46 ns;
+those groups are left out above, and the flow's own clock-stage report (-0.676 ns worst) does
+not contain them.
+
+Second change (commit 36d444d), run eq_lane 30
+----------------------------------------------
+
+By the schedule, an operand register takes a rounder's result only at phase 7 (INV_N:
+multipliers 3 and 4, det H from both rounders) and at phase 22 (INV_D2: multiplier 2, rounder
+0's default input, d1); every other rounder input is read by an inverter register alone, and at
+phases 5 and 6 no register reads either rounder. So:
+
+- det H's select (round_sel[1]) is set from phase 5, two phases ahead of INV_N. The rounders'
+  results at phases 5 and 6 are read by nothing, so no loaded value changes.
+- The func SDC gives the paths into the operand registers from the select registers three
+  cycles (the last select to change before INV_D2 falls after phase 19, and det H's rises two
+  phases ahead of INV_N), from deth and deth_shift two (they load at phases 4 and 5), and from
+  d1_value and d1_block four, each with hold at the launch edge.
+- Assertions in u_inverter: wherever an operand may take a rounder's result (stage A valid,
+  phase 7 or 22), none of the select registers changed at the two edges before, deth and
+  deth_shift did not change at the edge before, and, where rounder 0's default input is
+  selected, d1_value and d1_block did not change at the three edges before.
+- u_tracker's error-row select (phase 3 of its eight-phase step) is registered a phase ahead,
+  for the 28 error registers that failed at run 29's placement from u_schedule.tail_phase, with
+  an assertion that it equals the decode of the present phase.
+- scripts/flat_timing.tcl applies the lane's multicycle paths inside each lane, read from the
+  lane's SDC of the same mode; an exception there of another kind, or one it cannot read, stops
+  it (a scratch copy with a multicycle line written with an inline get_cells stopped with "the
+  lane's exception can't be read"). It has not yet run on a rebuilt top.
+
+The testbench (``signoff run signoff/seward_eq.toml --only bench``) passes 16 of 16 items on
+both commits, with every LLR word equal to the model's.
+
+Bad-input runs of the new assertions
+------------------------------------
+
+Each is the same bench run on a scratch copy of the checkout with one edit to the RTL
+(/var/cache/seward-eq/logs29/assert_mutants.sh and assert_mutants2.sh, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - bench
+     - first assertion message
+   * - d1_block loads at phase 20 instead of 18 (two edges before its capture at 22)
+     - 0 of 12 runs pass
+     - "d1 changed within three cycles of its operand capture at phase 22" (12 runs)
+   * - the select registers load the present phase word instead of the next one
+     - 0 of 12 runs pass
+     - "phase selects 0000 apart from phase 1" (12 runs)
+   * - det H selected at INV_N alone, as in commit 6cb4f94
+     - 0 of 12 runs pass
+     - "rounder select changed within two cycles of an operand capture at phase 7" (12 runs)
+   * - det H's shift loads at phase 6 instead of 5 (one edge before its capture at 7)
+     - 1 of 12 runs passes (test=ahb)
+     - "det H changed within a cycle of an operand capture at phase 7" (10 runs); test=qam4096
+       stopped first on an LLR word that differs from the model
+   * - u_tracker's row select loads the present phase instead of the next one
+     - 0 of 12 runs pass
+     - "tracker error row select apart from phase 3" (12 runs)
