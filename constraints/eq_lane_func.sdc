@@ -58,6 +58,17 @@ set_multicycle_path 1 -hold -from $det_registers -to $operand_registers
 set d1_registers [get_cells {u_inverter.d1_value*_reg u_inverter.d1_block*_reg}]
 set_multicycle_path 4 -setup -from $d1_registers -to $operand_registers
 set_multicycle_path 3 -hold -from $d1_registers -to $operand_registers
+# The rounders' other inputs reach an operand only through the rounders, and at both captures
+# the rounders select det H or d1 (u_inverter's assertion): false for setup, hold kept.
+set rounder_inputs [get_cells {u_inverter.hold_power*_reg u_inverter.g_noise*.held_shift*_reg u_inverter.squares*_reg u_inverter.cross_part*_reg u_inverter.k_block*_reg u_inverter.n_value*_reg u_inverter.n_block*_reg u_inverter.sum00*_reg u_inverter.sum11*_reg u_inverter.sum01_re*_reg u_inverter.sum01_im*_reg u_inverter.block00*_reg u_inverter.block11*_reg u_inverter.block01*_reg}]
+set_false_path -setup -from $rounder_inputs -to $operand_registers
+# The top search's select is set five phases ahead of TOP0 and falls after it; it changes only
+# where none of the registers that it reaches loads at the next two edges (u_inverter's
+# assertion): three edges.
+set top_select [get_cells {u_inverter.top_sel_reg}]
+set top_readers [get_cells {u_inverter.g_top*_reg u_inverter.deth_shift*_reg u_inverter.k_block*_reg u_inverter.block01*_reg}]
+set_multicycle_path 3 -setup -from $top_select -to $top_readers
+set_multicycle_path 2 -hold -from $top_select -to $top_readers
 
 # scan chains
 set_input_delay {*}$core -max $outside_ns [get_ports scan_in*]

@@ -773,10 +773,18 @@ module lane_inverter
     logic               align_first;
     logic               load_clk;
 
-    assign det_load = tail_phase > 5'(ALIGN) && tail_phase <= 5'(ALIGN + 5);
-    assign m_load   = tail_phase >= 5'(M_LOAD) && tail_phase < 5'(M_LOAD + 8);
-    assign det_item = 3'(tail_phase - 5'(ALIGN + 1));
-    assign m_item   = 3'(tail_phase - 5'(M_LOAD));
+    // The alignment's load windows and item counts are registered a phase ahead from the frame
+    // phase, ANDed with the valid bit of the stage that loads in each window (and the items with
+    // their window), since the alignment loads only then; from the frame phase's compares they
+    // reached align_twice through its fan-out (22 endpoints at -0.569 ns at run eq_lane 30's
+    // global route). An assertion below holds them to the decode of the present phase.
+    function automatic logic [7:0] align_controls_of(input logic [4:0] phase, input logic a_on, input logic b_on);
+        logic det_on;
+        logic m_on;
+        det_on = a_on && phase > 5'(ALIGN) && phase <= 5'(ALIGN + 5);
+        m_on   = b_on && phase >= 5'(M_LOAD) && phase < 5'(M_LOAD + 8);
+        return {det_on, m_on, det_on ? 3'(phase - 5'(ALIGN + 1)) : 3'd0, m_on ? 3'(phase - 5'(M_LOAD)) : 3'd0};
+    endfunction
 
     always_comb begin
         next_term  = 28'(term[1][1]);
@@ -830,7 +838,7 @@ module lane_inverter
 
     eq_clock_gate u_load_gate (
         .clk       (clk),
-        .enable    ((a_valid && det_load) || (b_valid && m_load)),
+        .enable    (det_load || m_load),
         .scan_en   (scan_en),
         .gated_clk (load_clk)
     );
@@ -1082,7 +1090,10 @@ module lane_inverter
         pair[0] = a_on && phase[INV_DETH + MULT_LATENCY + 1];
         pair[1] = a_on && (phase[INV_K0 + 2 + MULT_LATENCY] || phase[INV_K1 + 2 + MULT_LATENCY]);
         pair[2] = a_on && (phase[TOP0] || phase[INV_D2 + MULT_LATENCY]);
-        top     = a_on && phase[TOP0];
+        // the top search's input is read only at TOP0 and INV_D2 + MULT_LATENCY, so its select is
+        // set from five phases ahead of TOP0 and has settled for several edges at every reader
+        top     = a_on && (phase[TOP0 - 5] || phase[TOP0 - 4] || phase[TOP0 - 3] || phase[TOP0 - 2]
+                           || phase[TOP0 - 1] || phase[TOP0]);
         return {both, r0, r1, pair, top};
     endfunction
 
@@ -1091,6 +1102,15 @@ module lane_inverter
     // the phase word, a_valid and b_valid as they stand after the next edge
     assign selects_next = selects_of({tail_at[30:0], tail_at[31]}, at[31] ? a_take : a_valid,
                                      at[31] ? a_valid : b_valid);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            {det_load, m_load, det_item, m_item} <= '0;
+        end else begin
+            {det_load, m_load, det_item, m_item} <= align_controls_of(tail_phase + 5'd1, at[31] ? a_take : a_valid,
+                                                                      at[31] ? a_valid : b_valid);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1400,6 +1420,11 @@ module lane_inverter
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(a_valid && at[31] && write_request && !write_taken))
         else $error("map write still pending");
 
+    // the registered alignment controls equal their decode of the present phase and valid bits
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        {det_load, m_load, det_item, m_item} == align_controls_of(tail_phase, a_valid, b_valid))
+        else $error("alignment controls apart from phase %0d", tail_phase);
+
     // the registered phase selects equal their decode of the present phase and valid bits
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         {round_sel, r0_sel, r1_sel, pair_sel, top_sel} == selects_of(tail_at, a_valid, b_valid))
@@ -1424,6 +1449,25 @@ module lane_inverter
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         rounder_picked |-> $stable(deth[0]) && $stable(deth[1]) && $stable(deth_shift))
         else $error("det H changed within a cycle of an operand capture at phase %0d", tail_phase);
+
+    // At those captures the rounders take det H (INV_N) or rounder 0's default input d1 (INV_D2)
+    // and nothing else, so the paths from their other inputs into the operands carry no change
+    // that an operand takes: the func constraints make them false for setup.
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        rounder_picked |-> {round_sel, r0_sel, r1_sel} == (at[INV_N] ? {3'b010, 4'b0000, 2'b00} : '0))
+        else $error("a rounder takes another input at an operand capture at phase %0d", tail_phase);
+
+    // The top search's select changes only where no register that it reaches loads at the next
+    // two edges: the func constraints give its paths three cycles.
+    logic top_read;
+
+    assign top_read = (a_valid && (at[INV_DETH + MULT_LATENCY + 1] || at[INV_K0 + 2 + MULT_LATENCY]
+                                   || at[INV_K1 + 2 + MULT_LATENCY] || at[TOP0] || at[INV_D2 + MULT_LATENCY]))
+                      || (b_valid && at[M_BLOCK]);
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        top_read |-> $stable(top_sel) && $past($stable(top_sel)))
+        else $error("top search select changed within two cycles of a load at phase %0d", tail_phase);
 
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         d1_picked |-> $stable(d1_value) && $stable(d1_block) && $past($stable(d1_value)) && $past($stable(d1_block))

@@ -115,7 +115,7 @@ foreach line [split $sdc_log "\n"] {
 
 # The lane's own exceptions hold inside each lane. They are read from the lane's SDC of the same
 # mode, so that no copy here can drift from it: each 'set NAME [get_cells {PATTERNS}]' line gives
-# a set of registers, and each set_multicycle_path between two such sets is applied again with
+# a set of registers, and each set_multicycle_path or set_false_path between two such sets is applied again with
 # every lane's instance name in front of the patterns. Any other exception in the lane's SDC,
 # or a line of this kind that can't be read, stops the run.
 proc apply_lane_exceptions {sdc lanes} {
@@ -130,13 +130,13 @@ proc apply_lane_exceptions {sdc lanes} {
     }
     set applied 0
     foreach line $lines {
-        if {[regexp {^\s*(set_false_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups)} $line]} {
+        if {[regexp {^\s*(set_max_delay|set_min_delay|set_disable_timing|set_clock_groups)} $line]} {
             fail "the lane's exception has no flat form here: $line"
         }
-        if {![regexp {^\s*set_multicycle_path} $line]} {
+        if {![regexp {^\s*(set_multicycle_path|set_false_path)} $line]} {
             continue
         }
-        if {![regexp {^set_multicycle_path (\d+) (-setup|-hold) -from \$(\w+) -to \$(\w+)$} $line -> cycles kind from to]
+        if {![regexp {^(set_multicycle_path \d+|set_false_path) (-setup|-hold) -from \$(\w+) -to \$(\w+)$} $line -> command kind from to]
                 || ![dict exists $sets $from] || ![dict exists $sets $to]} {
             fail "the lane's exception can't be read: $line"
         }
@@ -152,7 +152,7 @@ proc apply_lane_exceptions {sdc lanes} {
                     lappend cells($side) {*}$found
                 }
             }
-            set_multicycle_path $cycles $kind -from $cells(from) -to $cells(to)
+            {*}$command $kind -from $cells(from) -to $cells(to)
         }
         incr applied
     }
