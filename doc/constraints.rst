@@ -255,6 +255,12 @@ Every exception has its reason in a comment right above it in the SDC. No clock 
    * - set_multicycle_path 4 -setup and 3 -hold from u_inverter's d1_value and d1_block registers to the operand registers
      - lane, func
      - they load at phases 17 and 18 and reach an operand only at phase 22 (same section and assertion)
+   * - set_false_path -setup from the block rounders' other input registers to the operand registers
+     - lane, func
+     - they reach an operand only through the rounders, which take only det H and d1 at the operand captures (same section and assertion); hold stays checked
+   * - set_multicycle_path 3 -setup and 2 -hold from u_inverter.top_sel to the top and pair search registers
+     - lane, func
+     - the select changes only where none of those registers loads at the next two edges (same section and assertion)
 
 The asynchronous inputs also carry a zero input delay on the clock of their synchronizer. It only gives the timer a start for the maximum delay, which then replaces the setup check, so the flow's check for unconstrained endpoints stays clean.
 

@@ -114,7 +114,7 @@ RTL freeze
 
 The RTL under rtl/ is frozen at commit b1b313d. The first full pass, in which both levels were routed, extracted and taken through a whole sign-off run, called for one RTL change: the lane's assertions start after the first clock edge, because the top's gate-level simulation from random starts failed every run at that edge, before the reset register that the top drives into each lane had been cleared (commit b1b313d). The logic is that of commit af99e5e. The pass's other misses are met in the flow: register names in synthesis (the rtl check), the rows' and memories' spacing (NW.b1 in DRC) and the lane's clock tree (setup), as the run records "First routed pass" and "Lane H-tree and second full pass" give. A later change to the RTL needs a reason from a report, a review row or a failing test, and ends the freeze.
 
-The lane's sign-off timing report on run eq_lane 28 ended the freeze for one change (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)", section "What the failing paths start from"). Setup failed on 139 endpoints, and the two largest classes ran through u_inverter's shared block rounders into the multipliers' operand registers: from the phase word u_schedule.tail_at, which reached the rounders' input selects through its decode and about 1.35 ns of fan-out buffering, and from d1_value. u_inverter now takes the selects of its two block rounders, its pair search and its top search from registers of their own, loaded a phase ahead from the rotating phase word and ANDed with the valid bit of the stage that reads them. Every register that loads from these units, and every operand pick of a rounder's result, loads only while its stage is valid, so no value that is loaded changes; det H's select is set from two phases ahead of INV_N, where neither rounder's result is read, so that the operand paths from the selects are multicycle paths (below). u_tracker likewise takes its error-row select from a register loaded a phase ahead, since 28 of the failing endpoints at the placement of the first build of this change (run eq_lane 29) were its error registers, launched by the frame phase. Assertions hold each registered select to the decode of the present phase, and the testbench's LLR words stay equal to the model's.
+The lane's sign-off timing report on run eq_lane 28 ended the freeze for one change (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)", section "What the failing paths start from"). Setup failed on 139 endpoints, and the two largest classes ran through u_inverter's shared block rounders into the multipliers' operand registers: from the phase word u_schedule.tail_at, which reached the rounders' input selects through its decode and about 1.35 ns of fan-out buffering, and from d1_value. u_inverter now takes the selects of its two block rounders, its pair search and its top search from registers of their own, loaded a phase ahead from the rotating phase word and ANDed with the valid bit of the stage that reads them. Every register that loads from these units, and every operand pick of a rounder's result, loads only while its stage is valid, so no value that is loaded changes; det H's select is set from two phases ahead of INV_N, where neither rounder's result is read, so that the operand paths from the selects are multicycle paths (below). The top search's select is likewise set from five phases ahead of TOP0, and the alignment's load windows and item counts come from registers loaded a phase ahead, after run eq_lane 30's global route failed on those paths. u_tracker likewise takes its error-row select from a register loaded a phase ahead, since 28 of the failing endpoints at the placement of the first build of this change (run eq_lane 29) were its error registers, launched by the frame phase. Assertions hold each registered select to the decode of the present phase, and the testbench's LLR words stay equal to the model's.
 
 Multicycle paths
 ----------------
@@ -125,4 +125,6 @@ A multiplier's operand register takes a result of u_inverter's two block rounder
 - from det H (deth, loaded at phase 4) and its block shift (deth_shift, phase 5), two edges;
 - from d1_value (phase 17) and d1_block (phase 18), four edges.
 
-Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone, or that loads d1_block at phase 20 or det H's shift at phase 6, makes them fire (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)").
+The rounders' other inputs (the error powers and their shifts, the kernel terms and their shifts, n, the entries of M and their shifts) reach an operand only through the rounders, and at both captures the rounders take det H or d1; the paths from them into the operand registers are false for setup, and their hold checks stay. The top search's select (top_sel) is set from five phases ahead of TOP0 (phase 18) and falls after it; it changes only where none of the registers that it reaches (the top search's holding registers, deth_shift, k_block, block01) loads at the next two edges, and its paths get three edges.
+
+Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, the rounders select det H (phase 7) or nothing (phase 22, rounder 0's default input d1), det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before; and top_sel has not changed at the two edges before any load of a register that it reaches. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone or drops its select at INV_N, that loads d1_block at phase 20 or det H's shift at phase 6, or that selects the top search's input at TOP0 alone, makes them fire (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)").
