@@ -132,3 +132,113 @@ Each is the same bench run on a scratch copy of the checkout with one edit to th
    * - u_tracker's row select loads the present phase instead of the next one
      - 0 of 12 runs pass
      - "tracker error row select apart from phase 3" (12 runs)
+   * - the top search's select at TOP0 alone, as in commit 36d444d
+     - 0 of 12 runs pass
+     - "top search select changed within two cycles of a load at phase 18" (12 runs)
+   * - det H's select dropped at INV_N itself, so that the rounders take their default inputs there
+     - 0 of 12 runs pass
+     - "a rounder takes another input at an operand capture at phase 7" (12 runs)
+   * - the alignment controls load the present phase instead of the next one
+     - 0 of 12 runs pass
+     - "alignment controls apart from phase 26" (12 runs)
+
+The last three rows are of the change of commit 5632cf2 (run eq_lane 31, below).
+
+Run eq_lane 30
+--------------
+
+Run eq_lane 30 is the lane flow of commit 36d444d at 8 threads from synthesis: synthesis 94 s,
+floorplan 12 s, global placement 188 s, placement 346 s, clock stage 1,167 s, global route with
+its bounded setup repair 1,271 s (the sign-off of CI's dry run and scratch sessions shared the
+machine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - run eq_lane 21 (last lane built from synthesis before these changes)
+     - run eq_lane 29
+     - run eq_lane 30
+   * - placement, WNS / TNS
+     - -0.565 / -2.39 ns
+     - -0.821 / -14.2 ns
+     - -0.716 / -87.0 ns
+   * - clock stage, WNS / TNS / hold
+     - -0.389 / -3.92 ns / +0.047 ns
+     - -0.676 / -20.2 ns / +0.049 ns
+     - -0.673 / -23.9 ns / +0.049 ns
+   * - clock stage, cells / area
+     - 92,512 / 1,354,715 um2
+     - 92,757 / 1,354,065 um2
+     - 91,907 / 1,340,462 um2
+   * - global route, WNS / TNS
+     - -2.175 / -177.5 ns
+     - not run
+     - -1.723 / -191.2 ns
+   * - after the bounded setup repair
+     - -0.693 / -65.1 ns, hold -0.088 ns
+     - not run
+     - -1.480 / -89.5 ns, hold +0.001 ns
+
+Placement and the clock stage move from run to run by several tenths of a nanosecond with any
+change of the netlist; run 30's placement failed on 450 endpoints spread over u_inverter,
+u_demapper and u_pool. At its clock stage, the operand paths from the rounders were gone; its
+failing internal classes (the scratch session, now with the clock tree built before the SDC is
+read)::
+
+   failing endpoints: 85
+   u_inverter.g_term[].value[][] -> u_inverter.g_top[].held_off[]           18   -0.644
+   u_inverter.sum01_im[] -> u_pool.g_mult[].u_mult.b_q[]                     8   -0.621
+   u_inverter.top_sel -> u_inverter.deth_shift[]                             5   -0.517
+   u_inverter.top_sel -> u_inverter.block01[]                                5   -0.483
+   u_inverter.top_sel -> u_inverter.k_block[][]                              5   -0.477
+   u_detector.w_first -> u_pool.g_mult[].u_mult.a_q[]                       11   -0.387
+   u_inverter.sum01_im[] -> u_pool.g_mult[].u_mult.a_q[]                     6   -0.279
+   (6 more groups, -0.205 ns and better)
+
+and after global route and its repair (global-route parasitics)::
+
+   failing endpoints: 298
+   u_inverter.top_sel -> u_inverter.g_top[].held_off[]                      18   -1.451
+   u_inverter.top_sel -> u_inverter.deth_shift[]                             5   -1.398
+   u_inverter.top_sel -> u_inverter.block01[]                                5   -1.378
+   u_inverter.top_sel -> u_inverter.k_block[][]                              5   -1.376
+   u_pool.g_mult[].u_mult.product[] -> u_inverter.cross_part[][]             3   -1.292
+   u_inverter.sum01_im[] -> u_pool.g_mult[].u_mult.b_q[]                    11   -0.836
+   u_tracker.taken -> u_pool.g_mult[].u_mult.b_q[]                           2   -0.718
+   u_inverter.sum01_im[] -> u_pool.g_mult[].u_mult.a_q[]                    24   -0.632
+   u_pool.g_mult[].u_mult.b_q[] -> u_pool.g_mult[].u_mult.product[]         26   -0.601
+   u_schedule.tail_phase[] -> u_inverter.align_twice[]                      22   -0.569
+   u_pool.g_mult[].u_mult.product[] -> u_inverter.deth[][]                   7   -0.531
+   (22 more groups, -0.407 ns and better)
+
+The top search's select (top_sel) now leads: it drives the 28-bit top terms' and the exponents'
+multiplexers in front of the top search and the pair search. Its paths into deth_shift, block01
+and k_block are false by the schedule (the pair search takes det H, the kernel terms or M_01
+there), and the one into the top search's holding registers is a one-cycle path only because
+the select rises one edge before TOP0. sum01_im reaches the operands only through rounder 0,
+which takes it at phase 15 alone. The frame phase reaches the alignment's operand multiplexer
+through its range compares.
+
+Run 30 went on to detailed routing and the stages after it (below); the next change was started
+beside it.
+
+Third change (commit 5632cf2), run eq_lane 31
+---------------------------------------------
+
+- top_sel is set from five phases ahead of TOP0 (phases 13 to 18; the top terms are read only
+  at TOP0 and INV_D2 + MULT_LATENCY), and the func SDC gives its paths into the top and pair
+  search registers three cycles, with an assertion that it has not changed at the two edges
+  before any load of those registers.
+- The paths from the rounders' other input registers (error powers and shifts, kernel terms and
+  shifts, n, the entries of M and their shifts) into the operand registers are false for setup,
+  with their hold checks kept, and an assertion that at both operand captures the rounders
+  select det H (phase 7) or nothing (phase 22, d1).
+- The alignment's load windows (det_load, m_load) and item counts come from registers loaded a
+  phase ahead, ANDed with the loading stage's valid bit, with an assertion that they equal the
+  decode of the present phase.
+- scripts/flat_timing.tcl applies the lane's false paths as well.
+
+The bench passes 16 of 16 items on commit 5632cf2. Run eq_lane 31 is the lane flow of that
+commit at 8 threads from synthesis, in a second work tree with its own build folder, beside run
+30.
