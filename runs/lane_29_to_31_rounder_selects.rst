@@ -1,5 +1,5 @@
-Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)
-================================================================================
+Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)
+===============================================================================
 
 Cause
 -----
@@ -242,3 +242,65 @@ Third change (commit 5632cf2), run eq_lane 31
 The bench passes 16 of 16 items on commit 5632cf2. Run eq_lane 31 is the lane flow of that
 commit at 8 threads from synthesis, in a second work tree with its own build folder, beside run
 30.
+
+Run 30 was stopped during its detailed routing once run 31's clock stage had read -0.239 ns, so
+that run 31 had the machine's cores to itself.
+
+Run eq_lane 31, placement to global route
+-----------------------------------------
+
+Stage times (s), beside run 30 until its routing was stopped and beside a CI dry run: synthesis
+135, floorplan 16, global placement 335, placement 442, clock stage 921, global route 1,382.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - run eq_lane 30
+     - run eq_lane 31
+   * - placement, WNS / TNS
+     - -0.716 / -87.0 ns
+     - -0.271 / -2.04 ns (87,981 cells, 1,213,512 um2)
+   * - clock stage, WNS / TNS / hold
+     - -0.673 / -23.9 ns / +0.049 ns
+     - -0.239 / -3.53 ns / +0.045 ns (225 hold buffers; 92,280 cells, 1,350,066 um2)
+   * - global route overflow
+     - 53
+     - 182 (Metal4 112, Metal2 55, Metal5 15); the trunk rule dropped on 8 nets (GRT-0273)
+   * - global route, WNS / TNS
+     - -1.723 / -191.2 ns
+     - -1.155 / -130.7 ns, hold -0.004 ns
+   * - after the bounded setup repair
+     - -1.480 / -89.5 ns
+     - skipped: the stage repairs only at an overflow of 100 or less
+
+The clock stage of run 31 is the best of any lane built from synthesis (run 21: -0.389 / -3.92
+ns). Its failing endpoints (scratch session, propagated clocks)::
+
+   failing endpoints: 34
+   cfg_start_gain[] -> u_inverter.a_channel[]                               23   -0.263
+   u_schedule.tail_at[] -> snr_data[]                                        7   -0.167
+   u_schedule.tail_at[] -> u_inverter.snr_low[]                              1   -0.096
+   u_inverter.m_item[] -> u_inverter.align_twice[]                           2   -0.096
+   u_detector.w_second -> u_pool.g_mult[].u_mult.a_q[]                       1   -0.036
+
+At global route (global-route parasitics)::
+
+   failing endpoints: 514
+   u_inverter.m_item[] -> u_inverter.align_twice[]                          37   -1.126
+   u_pool.g_mult[].u_mult.product[] -> u_inverter.deth[][]                  15   -1.082
+   u_inverter.r0_sel[] -> u_inverter.g_km[].held[]                          32   -0.603
+   u_inverter.sum01_im[] -> u_inverter.det_sum[]                             1   -0.527
+   u_inverter.g_term[].value[][] -> u_inverter.g_top[].held_off[]           18   -0.504
+   u_inverter.align_first -> u_inverter.sum01_re[]                           6   -0.500
+   u_tracker.step_first -> u_pool.g_mult[].u_mult.b_q[]                      2   -0.493
+   (53 more groups, -0.499 ns and better)
+
+The rounders' and searches' select paths into the operands and the search registers no longer
+lead. What leads now are one-cycle paths by the schedule: the alignment's item count into its
+term multiplexer (it steps every cycle of the load window), the products into det H, and a
+rounder's result into its holding registers. The overflow of 182 is over three times run 30's
+on a placement that differs everywhere. By the global router's congestion report
+(reports/grt_congestion.rpt), 161 of run 31's 177 overflowing edges are vertical edges between
+y = 740 and 800 um, spread over the lane's whole width (run 30: 36 of its 47 edges, between y =
+720 and 780 um); what makes that band short of vertical tracks was not found in this session.
