@@ -214,7 +214,7 @@ In shift mode the tester's 10 ns and up to 10 ns of the top's wiring lie outside
 Exceptions
 ----------
 
-Every exception has its reason in a comment right above it in the SDC. No clock group is set, and no false path removes a setup check between the clocks. The multicycle paths lie inside the lane's core clock and rest on assertions that every run of the testbench evaluates; the bad-input runs that make them fire are in the record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)".
+Every exception has its reason in a comment right above it in the SDC. No clock group is set, and no false path removes a setup check between the clocks. The multicycle paths lie inside the lane's core clock and rest on assertions that every run of the testbench evaluates; the bad-input runs that make them fire are in the record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)".
 
 .. list-table::
    :header-rows: 1

@@ -127,4 +127,4 @@ A multiplier's operand register takes a result of u_inverter's two block rounder
 
 The rounders' other inputs (the error powers and their shifts, the kernel terms and their shifts, n, the entries of M and their shifts) reach an operand only through the rounders, and at both captures the rounders take det H or d1; the paths from them into the operand registers are false for setup, and their hold checks stay. The top search's select (top_sel) is set from five phases ahead of TOP0 (phase 18) and falls after it; it changes only where none of the registers that it reaches (the top search's holding registers, deth_shift, k_block, block01) loads at the next two edges, and its paths get three edges.
 
-Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, the rounders select det H (phase 7) or nothing (phase 22, rounder 0's default input d1), det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before; and top_sel has not changed at the two edges before any load of a register that it reaches. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone or drops its select at INV_N, that loads d1_block at phase 20 or det H's shift at phase 6, or that selects the top search's input at TOP0 alone, makes them fire (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 and 30)").
+Assertions in u_inverter state it: wherever an operand may take a rounder's result (stage A valid, phase 7 or 22), none of the select registers changed at the two edges before, the rounders select det H (phase 7) or nothing (phase 22, rounder 0's default input d1), det H and its shift did not change at the edge before, and, where rounder 0's default input is selected, d1_value and d1_block did not change at any of the three edges before; and top_sel has not changed at the two edges before any load of a register that it reaches. Verilator evaluates the assertions on every run of the testbench; a design that selects det H at INV_N alone or drops its select at INV_N, that loads d1_block at phase 20 or det H's shift at phase 6, or that selects the top search's input at TOP0 alone, makes them fire (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)").
