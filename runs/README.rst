@@ -629,6 +629,15 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 182
      - not run
      - not measured
+   * - eq_lane 31, routed, repair stage (sign-off timing on a scratch final stage of its database)
+     - "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)"
+     - repair on the routed database
+     - -0.686 before, -0.326 after the repair (flow); sign-off -0.877 (261 endpoints)
+     - -12.58 before, -1.27 after (flow); sign-off -60.96
+     - +0.050 fast (flow); sign-off +0.067
+     - 182 (global route)
+     - 0 markers; 5 antenna nets; sign-off electrical fails (211 transition pins, slow corner)
+     - 1,359,180
 
 signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 28 and seward_eq 19.
 

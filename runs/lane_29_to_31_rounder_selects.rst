@@ -304,3 +304,51 @@ on a placement that differs everywhere. By the global router's congestion report
 (reports/grt_congestion.rpt), 161 of run 31's 177 overflowing edges are vertical edges between
 y = 740 and 800 um, spread over the lane's whole width (run 30: 36 of its 47 edges, between y =
 720 and 780 um); what makes that band short of vertical tracks was not found in this session.
+
+Run eq_lane 31, routed and repaired
+-----------------------------------
+
+Detailed routing took 2,687 s and ended with 0 markers and 29 antenna nets; the repair stage
+(5_eco) repaired design and timing on the extracted database and routed again: 0 markers, 5
+antenna nets, 93,393 cells, 1,359,180 um2. From its log (slow corner, setup; hold)::
+
+   before repair:  clk setup -0.686 ns (TNS -12.58 ns), hold -0.047 ns slow, -0.100 ns fast
+   after repair, changed nets without parasitics: setup -0.326 ns (TNS -1.27 ns), hold +0.050 ns fast
+
+Against run 21's routed lane before its repair stage (-1.003 ns) this is 0.32 ns better.
+
+To see where sign-off stands before the sizing and skew stages, the final stage's script was run
+on a copy of the repair stage's database in a scratch folder (FINAL_SOURCE=5_eco, 6 threads), and
+``signoff run signoff/eq_lane.toml --only timing`` on it from a scratch copy of the work tree
+(/var/cache/seward-eq/logs29/eco31_timing.sh, not committed). This is not the flow's final
+database, which comes after the sizing and skew stages::
+
+   FAIL  electrical   7 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 211 pins over; worst place40525/A 2.68 ns (at most 0.8)
+           fail capacitance/func/slow_1p08V_125C: 7 pins over; worst wire49465/X 410.2 fF (at most 300)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.87682 ns (at least 0), u_inverter.a_valid_reg/Q to
+           u_pool.g_mult[2].u_mult.b_q[9]_reg/D; 261 of 15873 endpoints miss, by 60.96 ns in all
+   PASS  corners, constrained, clocks, exceptions, sdc
+   figures: setup_slack_ns=-0.87682 hold_slack_ns=0.067481 exceptions=14 excepted_endpoints=646 multicycles=15
+
+Run 28's lane, after its repair, sizing and skew stages, read -0.931 ns at sign-off; run 31
+reads -0.877 ns before them. The electrical misses are of the kind that the sizing stage clears
+(run 24: 491 transition pins before it, 5 after). The exceptions, sdc and constrained checks
+pass with the new multicycle and false paths.
+
+Failing endpoints on the same database with the flow's extraction (unscaled; sign-off reads
+the maximum RC at 1.12 times it), by group::
+
+   failing endpoints: 87
+   u_inverter.m_item[] -> u_inverter.align_twice[]                           8   -0.337
+   u_inverter.a_valid -> u_pool.g_mult[].u_mult.b_q[]                        1   -0.234
+   u_detector.w_second -> u_pool.g_mult[].u_mult.a_q[]                      14   -0.182
+   u_pool.g_mult[].u_mult.product[] -> u_inverter.g_weight[].held_mw[]       8   -0.179
+   u_detector.w_second -> u_detector.g_w_stream[].g_w_row[].held_wm[][]     52   -0.139
+   cfg_start_gain[] -> u_inverter.a_channel[]                                2   -0.078
+   u_inverter.a_channel[] -> u_pool.g_mult[].u_mult.b_q[]                    2   -0.048
+
+u_inverter.a_valid gates every operand pick of stage A (go_a). It changes only at the edge after
+phase 31, and the first pick of stage A is at phase 2 (INV_DETH), so by the schedule its paths
+into the operand registers also have three edges; no exception states that yet.

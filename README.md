@@ -12,7 +12,7 @@ Release 1.0 is not made: the design is not signed off. The last whole sign-off r
 
 ## Status
 
-The lane's setup is the one open item of the design. Its failing paths on run eq_lane 28 ran through u_inverter's two shared block rounders into the multipliers' operand registers, launched by the frame phase through the rounders' input selects and by d1_value. The lane's RTL and func constraints were changed for them (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)"; specification, "RTL freeze" and "Multicycle paths"): u_inverter's rounder, search and alignment selects come from registers loaded a phase ahead; the paths into the operand registers from the selects, det H and d1 are multicycle paths and those from the rounders' other inputs false setup paths, each held by a bench assertion that fires on a bad input; and u_tracker's row select is registered too. The bench passes 16 of 16 items with every LLR word equal to the model's. Run eq_lane 31, the lane of this RTL built from synthesis on a machine that had lost the build folder, read setup -0.239 ns (TNS -3.53 ns) at its clock stage, the best of any lane built from synthesis (run 21: -0.389 ns), and -1.155 ns (TNS -130.7 ns) at global route, where an overflow of 182, in a band across the lane at y = 740 to 800 um, kept the stage's bounded setup repair from running. Its detailed routing and the stages after it were running when this README was written; their figures and the lane's sign-off on them are not yet measured.
+The lane's setup is the one open item of the design. Its failing paths on run eq_lane 28 ran through u_inverter's two shared block rounders into the multipliers' operand registers, launched by the frame phase through the rounders' input selects and by d1_value. The lane's RTL and func constraints were changed for them (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)"; specification, "RTL freeze" and "Multicycle paths"): u_inverter's rounder, search and alignment selects come from registers loaded a phase ahead; the paths into the operand registers from the selects, det H and d1 are multicycle paths and those from the rounders' other inputs false setup paths, each held by a bench assertion that fires on a bad input; and u_tracker's row select is registered too. The bench passes 16 of 16 items with every LLR word equal to the model's. Run eq_lane 31, the lane of this RTL built from synthesis on a machine that had lost the build folder, read setup -0.239 ns (TNS -3.53 ns) at its clock stage, the best of any lane built from synthesis (run 21: -0.389 ns), and -1.155 ns (TNS -130.7 ns) at global route, where an overflow of 182, in a band across the lane at y = 740 to 800 um, kept the stage's bounded setup repair from running. It routed with no marker, and after the repair stage on the routed database sign-off's timing checks, run on a scratch final stage of that database, read setup -0.877 ns (261 endpoints, TNS -61.0 ns) and hold +0.067 ns, against run 28's -0.931 ns after all of its stages; the exceptions, sdc and constrained checks pass, and 211 transition pins are over their limit at the slow corner, the kind of miss that the sizing stage clears. The sizing and skew stages were running on it when this README was written; their figures, the lane's whole sign-off and a top on its views are not yet measured.
 
 Run eq_lane 28 takes run 25's sized lane through the skew stage of commit 026d1d0, which now gives every net that it makes (skew chains, repeaters, hold delay cells) a wire load from its pins' bounding box, since such a net has no extracted parasitics inside the stage (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)"). The hold delay cell that broke the transition limit on run 27 now gets a repeater, and the lane has no electrical miss at sign-off; its setup is -0.931 ns (139 endpoints, TNS -38.7 ns) and hold +0.018 ns. The clock stage now keeps a memory's clock tap inside its window of 0.7 to 1.0 ns ahead where one is, and the top (run seward_eq 19) was rebuilt on run 28's views through the skew stage: setup +0.284 ns and hold +0.085 ns at sign-off, and its two memory data inputs that were over their limit on run 16 are cleared. What stays open is the lane's setup: the failing paths run through u_inverter's shared block rounder into the multipliers' operand registers, from u_inverter.d1_value and from the phase register u_schedule.tail_at, and from u_pool's products into u_tracker. Those are the classes that the changes above address. The RTL was frozen at commit b1b313d; the lane's sign-off report ended the freeze for the changes of commits 6cb4f94, 36d444d and 5632cf2 (specification, "RTL freeze").
 
@@ -35,7 +35,7 @@ Closed:
 
 Open:
 
-- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. On the changed RTL (run eq_lane 31, global route, global-route parasitics) those classes no longer lead; one-cycle paths by the schedule do: the alignment's item count into its term multiplexer (to -1.126 ns), u_pool's products into det H (to -1.082 ns) and a rounder's result into its holding registers (to -0.603 ns). Run 31's routed and signed-off figures are not yet measured, and no top has been built on its views; the flat timing script, which now applies the lane's exceptions inside each lane, has not run on the changed lane.
+- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. On the changed RTL (run eq_lane 31, global route, global-route parasitics) those classes no longer lead; one-cycle paths by the schedule do: the alignment's item count into its term multiplexer (to -1.126 ns), u_pool's products into det H (to -1.082 ns) and a rounder's result into its holding registers (to -0.603 ns). After run 31's repair stage (flow's extraction) the worst groups are the alignment's item count into its term multiplexer (-0.337 ns), u_inverter.a_valid into the operand registers (-0.234 ns; by the schedule a three-edge path that no exception states yet) and u_detector's w_second into the operands (-0.182 ns). Run 31's sized, skewed and signed-off figures are not yet measured, and no top has been built on its views; the flat timing script, which now applies the lane's exceptions inside each lane, has not run on the changed lane.
 - Lane clock (run 28, `make clock-report`): register clock arrival at the slow corner 1.454 to 2.988 ns, mean 2.444 ns; the aim of about 2 ns is not met.
 - The skew stage sets its new nets' loads before each call of its electrical rounds and not between the rounds, so a net that a round splits keeps the whole net's load in the next round: on run 28 two hold delay cells' nets were given repeaters twice (6 repeaters on 4 nets).
 - Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 28 with 40 short pieces on Metal2 and Metal3 off the pins of H-tree nets (7 after detailed routing, 36 after the repair stage), and on run seward_eq 19 with 13 (10 on run 16). The repair, sizing and skew stages route the trunk nets again whole.
@@ -66,6 +66,7 @@ Run eq_lane 28 is run 23's routed and repaired lane (the flow of commit 212274e,
 | die area | at most 19,000,000 um2 | 6,168.96 x 3,076.92 um, 18.98 mm2 | sign-off goals, run seward_eq 19 |
 | lane setup WNS / TNS after the clock tree, slow corner | 0 | -0.239 ns / -3.53 ns, hold +0.045 ns (run 31, RTL of commit 5632cf2); -0.389 ns / -3.92 ns (run 21, the RTL of run 28) | clock stage, runs 31 and 21 (estimate, placement parasitics) |
 | lane setup WNS / TNS at global route, slow corner | 0 | -1.155 ns / -130.7 ns, overflow 182 (run 31; the bounded repair was skipped at that overflow) | global route, run 31 (estimate, global-route parasitics) |
+| lane setup after the repair stage on the routed database, new RTL | 0 | -0.877 ns, 261 endpoints, TNS -61.0 ns, hold +0.067 ns (run 31, before its sizing and skew stages) | sign-off timing checks on a scratch final stage of run 31's repair-stage database |
 | top setup WNS after the clock tree, slow corner | 0 | -0.021 ns (TNS -0.021 ns), hold +0.050 ns | clock stage, run seward_eq 19 (estimate) |
 | lane setup, routed and extracted, slow corner | 0 | -0.555 ns (flow's unscaled extraction, run 28); -0.931 ns, 139 endpoints, TNS -38.7 ns at sign-off (run 28; run 27: -0.960 ns, 139, -40.2 ns; run 25: -1.126 ns, 225, -59.3 ns) | final stage; sign-off (open) |
 | lane hold, routed and extracted | 0 | +0.193 ns slow, +0.029 ns fast (flow, run 28); +0.018 ns at sign-off (run 28) | final stage; sign-off (met) |
