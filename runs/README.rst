@@ -638,6 +638,15 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 182 (global route)
      - 0 markers; 5 antenna nets; sign-off electrical fails (211 transition pins, slow corner)
      - 1,359,180
+   * - eq_lane 31, sizing stage (sign-off timing on a scratch final stage of its database)
+     - "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)"
+     - sizing on the routed database
+     - sign-off -0.665 (76 endpoints)
+     - sign-off -10.08
+     - sign-off +0.063
+     - 182 (global route)
+     - 0 markers; 0 antenna nets; sign-off electrical fails (15 transition pins, 4 capacitance pins, slow corner)
+     - 1,361,921
 
 signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 28 and seward_eq 19.
 

@@ -352,3 +352,27 @@ the maximum RC at 1.12 times it), by group::
 u_inverter.a_valid gates every operand pick of stage A (go_a). It changes only at the edge after
 phase 31, and the first pick of stage A is at phase 2 (INV_DETH), so by the schedule its paths
 into the operand registers also have three edges; no exception states that yet.
+
+Run eq_lane 31, sizing stage
+----------------------------
+
+The repair stage took 1,554 s and the sizing stage 1,749 s. The sizing stage resized or
+repeated 133 drivers for the electrical limits (57 repeaters on 42 nets, four rounds from 346
+pins over the tightened limits to 4), put 39 diodes in, and routed again with 0 markers and 0
+antenna nets: 93,510 cells, 1,361,921 um2. Sign-off's timing checks on a scratch final stage of
+its database, as above::
+
+   FAIL  electrical   9 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 15 pins over; worst u_inverter.u_b_gate.u_gate_copy_6/SCE
+           1.018 ns (at most 0.8), u_inverter.u_b_gate.u_gate_copy_2/SCE 1.014 ns (at most 0.8)
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_maps.u_noise.u_macro/A_DOUT[59]
+           97.86 fF (at most 64)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.6654 ns (at least 0), u_inverter.m_item[2]_reg/Q to
+           u_inverter.align_twice[26]_reg/D; 76 of 15873 endpoints miss, by 10.08 ns in all
+   PASS  corners, constrained, clocks, exceptions, sdc
+   figures: setup_slack_ns=-0.6654 hold_slack_ns=0.063229
+
+The transition misses are the scan enable pins of the copied clock gates, which the sizing stage
+leaves alone as clock-network cells, and the capacitance misses a memory's outputs; the skew
+stage's electrical rounds take clock nets and memory pins in.
