@@ -376,3 +376,68 @@ its database, as above::
 The transition misses are the scan enable pins of the copied clock gates, which the sizing stage
 leaves alone as clock-network cells, and the capacitance misses a memory's outputs; the skew
 stage's electrical rounds take clock nets and memory pins in.
+
+Run eq_lane 31, skew stage and final
+------------------------------------
+
+The skew stage (2,478 s, on sign-off's parasitics) delayed 53 registers with 62 clock buffers
+in four rounds, resized or repeated 33 drivers in its electrical rounds (9 repeaters on 8 nets;
+the new nets' pin-box loads were set again before each round: 62, 70 and 71 nets), inserted 19
+hold buffers, found nothing over its limits after hold repair, and routed 2,041 nets again with
+0 markers and 0 antenna nets: 93,638 cells, 1,363,941 um2. Its own reading went from -0.695 ns
+(sign-off's parasitics, before) to -0.459 ns (after the last electrical round, new nets on
+pin-box loads). The final stage (134 s) reads setup -0.223 ns, hold +0.161 ns slow and +0.013 ns
+fast, on the unscaled extraction, with no net that the extraction misses.
+
+``signoff run signoff/eq_lane.toml --only timing`` on the final database::
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+           u_maps.u_inverse.u_macro/A_DOUT[60] 66.33 fF (at most 64)
+           fail capacitance/shift/slow_1p08V_125C: the same pin
+   PASS  corners      12 of 12 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.50145 ns (at least 0), u_inverter.m_item[2]_reg/Q to
+           u_inverter.align_twice[32]_reg/D; 24 of 15873 endpoints miss, by 3.81 ns in all
+   PASS  constrained, clocks, exceptions, sdc
+   figures: setup_slack_ns=-0.50145 hold_slack_ns=0.071374 exceptions=14 excepted_endpoints=646 multicycles=15
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, slow corner
+     - run eq_lane 28 (whole run)
+     - run eq_lane 31 (timing checks alone)
+   * - setup WNS
+     - -0.931 ns
+     - -0.501 ns
+   * - failing endpoints
+     - 139 of 15,853
+     - 24 of 15,873
+   * - TNS
+     - -38.7 ns
+     - -3.81 ns
+   * - hold, worst mode and corner
+     - +0.018 ns
+     - +0.071 ns
+   * - electrical
+     - pass
+     - 1 memory output pin at 66.33 fF against 64 fF
+   * - cells, area
+     - 94,311, 1,374,648 um2
+     - 93,638, 1,363,941 um2
+
+Failing endpoints with the flow's unscaled extraction, by group::
+
+   failing endpoints: 9
+   u_inverter.m_item[] -> u_inverter.align_twice[]                           4   -0.202
+   cfg_start_gain[] -> u_inverter.a_channel[]                                4   -0.094
+   llr_ready -> u_output.spare_count[]                                       1   -0.012
+
+What is left is the alignment's item count (m_item, which steps every cycle of M's load window
+and selects one of eight 28-bit terms and their exponents) into align_twice, a one-cycle path
+by the schedule, and the start gain's input budget into the stage A input register. The whole
+lane sign-off run (DRC, LVS, IR drop, gatesim, mutants and the rest) was not run on run 31 in
+this session, and no top was built on its views (which the flow wrote: make views ran to its
+end).

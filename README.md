@@ -8,11 +8,11 @@ The specification is in `doc/` (reStructuredText, starting at `doc/specification
 
 ## Release
 
-Release 1.0 is not made: the design is not signed off. The last whole sign-off runs are those on run eq_lane 28, which says SIGNOFF OPEN with only slack open, and on run seward_eq 19 (on run eq_lane 28's views), which says SIGNOFF OPEN with only levels open, since the lane's verdict is OPEN (below and in `signoff/pending`). Both were made from the lane RTL before commit 6cb4f94; the lane's RTL and func constraints have changed since (commits 6cb4f94, 36d444d and 5632cf2), and the lane of this RTL (run eq_lane 31) has been built to global route, not yet routed or signed off, and no top has been built on it. `signoff run --release` has not been run, since it admits no open item. The sign-off and routed figures in this README come from runs eq_lane 28 and seward_eq 19, made by the flow of commit 026d1d0; the placement, clock-stage and global-route figures of the new RTL come from run eq_lane 31 (commit 5632cf2); the pending rows and records are those of the commit that lands them.
+Release 1.0 is not made: the design is not signed off. The last whole sign-off runs are those on run eq_lane 28, which says SIGNOFF OPEN with only slack open, and on run seward_eq 19 (on run eq_lane 28's views), which says SIGNOFF OPEN with only levels open, since the lane's verdict is OPEN (below and in `signoff/pending`). Both were made from the lane RTL before commit 6cb4f94; the lane's RTL and func constraints have changed since (commits 6cb4f94, 36d444d and 5632cf2), and the lane of this RTL (run eq_lane 31) has been built to global route, not yet routed or signed off, and no top has been built on it. `signoff run --release` has not been run, since it admits no open item. The sign-off and routed figures in this README come from runs eq_lane 28 and seward_eq 19, made by the flow of commit 026d1d0; the figures of the new RTL come from run eq_lane 31 (commit 5632cf2), measured by the flow and by `signoff run signoff/eq_lane.toml --only timing`, not by a whole run; the pending rows and records are those of the commit that lands them.
 
 ## Status
 
-The lane's setup is the one open item of the design. Its failing paths on run eq_lane 28 ran through u_inverter's two shared block rounders into the multipliers' operand registers, launched by the frame phase through the rounders' input selects and by d1_value. The lane's RTL and func constraints were changed for them (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)"; specification, "RTL freeze" and "Multicycle paths"): u_inverter's rounder, search and alignment selects come from registers loaded a phase ahead; the paths into the operand registers from the selects, det H and d1 are multicycle paths and those from the rounders' other inputs false setup paths, each held by a bench assertion that fires on a bad input; and u_tracker's row select is registered too. The bench passes 16 of 16 items with every LLR word equal to the model's. Run eq_lane 31, the lane of this RTL built from synthesis on a machine that had lost the build folder, read setup -0.239 ns (TNS -3.53 ns) at its clock stage, the best of any lane built from synthesis (run 21: -0.389 ns), and -1.155 ns (TNS -130.7 ns) at global route, where an overflow of 182, in a band across the lane at y = 740 to 800 um, kept the stage's bounded setup repair from running. It routed with no marker, and after the repair stage on the routed database sign-off's timing checks, run on a scratch final stage of that database, read setup -0.877 ns (261 endpoints, TNS -61.0 ns) and hold +0.067 ns, against run 28's -0.931 ns after all of its stages; the exceptions, sdc and constrained checks pass, and 211 transition pins are over their limit at the slow corner, the kind of miss that the sizing stage clears. The sizing and skew stages were running on it when this README was written; their figures, the lane's whole sign-off and a top on its views are not yet measured.
+The lane's setup is the one open item of the last whole sign-off runs. Its failing paths on run eq_lane 28 ran through u_inverter's two shared block rounders into the multipliers' operand registers, launched by the frame phase through the rounders' input selects and by d1_value. The lane's RTL and func constraints were changed for them (record "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)"; specification, "RTL freeze" and "Multicycle paths"): u_inverter's rounder, search and alignment selects come from registers loaded a phase ahead; the paths into the operand registers from the selects, det H and d1 are multicycle paths and those from the rounders' other inputs false setup paths, each held by a bench assertion that fires on a bad input; and u_tracker's row select is registered too. The bench passes 16 of 16 items with every LLR word equal to the model's. Run eq_lane 31, the lane of this RTL built from synthesis on a machine that had lost the build folder, read setup -0.239 ns (TNS -3.53 ns) at its clock stage, the best of any lane built from synthesis (run 21: -0.389 ns), and -1.155 ns (TNS -130.7 ns) at global route, where an overflow of 182, in a band across the lane at y = 740 to 800 um, kept the stage's bounded setup repair from running. It routed with no marker, and after the repair stage on the routed database sign-off's timing checks, run on a scratch final stage of that database, read setup -0.877 ns (261 endpoints, TNS -61.0 ns) and hold +0.067 ns, against run 28's -0.931 ns after all of its stages; the exceptions, sdc and constrained checks pass, and 211 transition pins are over their limit at the slow corner, the kind of miss that the sizing stage clears. After its sizing and skew stages, sign-off's timing checks alone on run 31's final database read setup -0.501 ns (24 of 15,873 endpoints, TNS -3.81 ns) and hold +0.071 ns, and one memory output pin at 66.33 fF against its 64 fF limit; the flow's final stage reads -0.223 ns. The lane's whole sign-off run on run 31 and a top on its views have not been made.
 
 Run eq_lane 28 takes run 25's sized lane through the skew stage of commit 026d1d0, which now gives every net that it makes (skew chains, repeaters, hold delay cells) a wire load from its pins' bounding box, since such a net has no extracted parasitics inside the stage (record "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)"). The hold delay cell that broke the transition limit on run 27 now gets a repeater, and the lane has no electrical miss at sign-off; its setup is -0.931 ns (139 endpoints, TNS -38.7 ns) and hold +0.018 ns. The clock stage now keeps a memory's clock tap inside its window of 0.7 to 1.0 ns ahead where one is, and the top (run seward_eq 19) was rebuilt on run 28's views through the skew stage: setup +0.284 ns and hold +0.085 ns at sign-off, and its two memory data inputs that were over their limit on run 16 are cleared. What stays open is the lane's setup: the failing paths run through u_inverter's shared block rounder into the multipliers' operand registers, from u_inverter.d1_value and from the phase register u_schedule.tail_at, and from u_pool's products into u_tracker. Those are the classes that the changes above address. The RTL was frozen at commit b1b313d; the lane's sign-off report ended the freeze for the changes of commits 6cb4f94, 36d444d and 5632cf2 (specification, "RTL freeze").
 
@@ -35,7 +35,7 @@ Closed:
 
 Open:
 
-- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. On the changed RTL (run eq_lane 31, global route, global-route parasitics) those classes no longer lead; one-cycle paths by the schedule do: the alignment's item count into its term multiplexer (to -1.126 ns), u_pool's products into det H (to -1.082 ns) and a rounder's result into its holding registers (to -0.603 ns). After run 31's repair stage (flow's extraction) the worst groups are the alignment's item count into its term multiplexer (-0.337 ns), u_inverter.a_valid into the operand registers (-0.234 ns; by the schedule a three-edge path that no exception states yet) and u_detector's w_second into the operands (-0.182 ns). Run 31's sized, skewed and signed-off figures are not yet measured, and no top has been built on its views; the flat timing script, which now applies the lane's exceptions inside each lane, has not run on the changed lane.
+- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. On the changed RTL (run eq_lane 31, global route, global-route parasitics) those classes no longer lead; one-cycle paths by the schedule do: the alignment's item count into its term multiplexer (to -1.126 ns), u_pool's products into det H (to -1.082 ns) and a rounder's result into its holding registers (to -0.603 ns). After run 31's repair stage (flow's extraction) the worst groups are the alignment's item count into its term multiplexer (-0.337 ns), u_inverter.a_valid into the operand registers (-0.234 ns; by the schedule a three-edge path that no exception states yet) and u_detector's w_second into the operands (-0.182 ns). On run 31's final database the failing paths are the alignment's item count into align_twice (to -0.501 ns at sign-off) and the start gain's input budget into u_inverter.a_channel, and one memory output pin is over its capacitance limit (66.33 fF against 64 fF). Run 31's whole sign-off has not been run, and no top has been built on its views; the flat timing script, which now applies the lane's exceptions inside each lane, has not run on the changed lane.
 - Lane clock (run 28, `make clock-report`): register clock arrival at the slow corner 1.454 to 2.988 ns, mean 2.444 ns; the aim of about 2 ns is not met.
 - The skew stage sets its new nets' loads before each call of its electrical rounds and not between the rounds, so a net that a round splits keeps the whole net's load in the next round: on run 28 two hold delay cells' nets were given repeaters twice (6 repeaters on 4 nets).
 - Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 28 with 40 short pieces on Metal2 and Metal3 off the pins of H-tree nets (7 after detailed routing, 36 after the repair stage), and on run seward_eq 19 with 13 (10 on run 16). The repair, sizing and skew stages route the trunk nets again whole.
@@ -67,6 +67,7 @@ Run eq_lane 28 is run 23's routed and repaired lane (the flow of commit 212274e,
 | lane setup WNS / TNS after the clock tree, slow corner | 0 | -0.239 ns / -3.53 ns, hold +0.045 ns (run 31, RTL of commit 5632cf2); -0.389 ns / -3.92 ns (run 21, the RTL of run 28) | clock stage, runs 31 and 21 (estimate, placement parasitics) |
 | lane setup WNS / TNS at global route, slow corner | 0 | -1.155 ns / -130.7 ns, overflow 182 (run 31; the bounded repair was skipped at that overflow) | global route, run 31 (estimate, global-route parasitics) |
 | lane setup after the repair stage on the routed database, new RTL | 0 | -0.877 ns, 261 endpoints, TNS -61.0 ns, hold +0.067 ns (run 31, before its sizing and skew stages) | sign-off timing checks on a scratch final stage of run 31's repair-stage database |
+| lane setup and hold, routed, all stages, new RTL | 0 | -0.223 ns setup, hold +0.161 ns slow and +0.013 ns fast (flow, run 31); setup -0.501 ns, 24 endpoints, TNS -3.81 ns, hold +0.071 ns at sign-off (timing checks alone, run 31) | final stage; `signoff run --only timing` (open) |
 | top setup WNS after the clock tree, slow corner | 0 | -0.021 ns (TNS -0.021 ns), hold +0.050 ns | clock stage, run seward_eq 19 (estimate) |
 | lane setup, routed and extracted, slow corner | 0 | -0.555 ns (flow's unscaled extraction, run 28); -0.931 ns, 139 endpoints, TNS -38.7 ns at sign-off (run 28; run 27: -0.960 ns, 139, -40.2 ns; run 25: -1.126 ns, 225, -59.3 ns) | final stage; sign-off (open) |
 | lane hold, routed and extracted | 0 | +0.193 ns slow, +0.029 ns fast (flow, run 28); +0.018 ns at sign-off (run 28) | final stage; sign-off (met) |
@@ -87,7 +88,7 @@ Run eq_lane 28 is run 23's routed and repaired lane (the flow of commit 212274e,
 make ci
 ```
 
-It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 541443e, in a fresh clone with an empty HOME, passed in about 11 minutes ("ci: 8 passed, 0 failed"); the commits after it change the README, the run records and the pending rows only. Stages whose inputs have not changed are not rerun.
+It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 541443e, in a fresh clone with an empty HOME, passed in about 11 minutes ("ci: 8 passed, 0 failed"); the commits after it change the README, the run records, the run pictures, the pending rows and a record's title where the specification and the constraints chapter cite it. Stages whose inputs have not changed are not rerun.
 
 The flow builds each level in stages under `build/`, which should be a link to a folder outside the checkout: `make LEVEL=eq_lane place`, then `cts`, `global-route`, `route`, `eco` (repair on the routed database), `eco-size` (driver sizing and repeaters on the repaired database's extracted loads, setup repair by sizing, hold repair, and diodes at the gates of nets that still break the antenna rule), `eco-skew` (on sign-off's parasitics: clock buffers on registers that capture failing paths, setup sizing, electrical rounds with memory pins and clock nets, hold repair), `final` (database, netlists, extracted SPEF and reports) and `gds`, and the same for `LEVEL=seward_eq`, which first writes the lane's views from the lane's final database, one corner a session. Own checks: `make check-floorplan`, `make scan-flush NETLIST=...` (every scan chain of a gate netlist shifted in Verilator), `make xprop` (the RTL through reset in Icarus, no unknown control output), `make check-longlife` (the long-life set-up in force in each mode and corner), `make clock-report` (insertion delay and skew of each level's registers), `make flat-timing` (the top with its four lanes in OpenSTA, both modes and both corners), `make band-drc LEVEL=seward_eq` (the kit's DRC deck on the top's own layout with the lanes left empty, after `make band-gds`), `scripts/trunk_report.py` (trunk nets on Metal4 and Metal5 at twice the width and spacing) and `scripts/die_outline.py` (the lane and die outline that the routed lane's cell area gives at 52%). `make signoff` rebuilds both levels to GDS, runs `signoff run` at both levels and the own checks, and writes build/signoff/summary.txt.
 
