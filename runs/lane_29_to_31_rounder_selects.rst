@@ -441,3 +441,14 @@ by the schedule, and the start gain's input budget into the stage A input regist
 lane sign-off run (DRC, LVS, IR drop, gatesim, mutants and the rest) was not run on run 31 in
 this session, and no top was built on its views (which the flow wrote: make views ran to its
 end).
+
+Own checks on run 31's final database:
+
+- ``make check-longlife``: every derate and limit in force in both modes at both corners.
+- ``make clock-report``: slow corner 1.443 / 2.408 / 2.989 ns (min / mean / max over 7,614
+  registers), fast 0.680 / 1.087 / 1.355 ns (run 28: 1.454 / 2.444 / 2.988 ns slow).
+- ``scripts/trunk_report.py``: FAIL, 58 items (run 28: 40), for example 13.6 um of
+  clock_h11010_1_net on Metal3 away from its pins; the congested global route had taken the
+  trunk rule off 8 nets (GRT-0273).
+- Not run on run 31: the scan flush, the four-state reset simulation, flat timing and the
+  hand-off views.

@@ -35,7 +35,7 @@ Closed:
 
 Open:
 
-- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. On the changed RTL (run eq_lane 31, global route, global-route parasitics) those classes no longer lead; one-cycle paths by the schedule do: the alignment's item count into its term multiplexer (to -1.126 ns), u_pool's products into det H (to -1.082 ns) and a rounder's result into its holding registers (to -0.603 ns). After run 31's repair stage (flow's extraction) the worst groups are the alignment's item count into its term multiplexer (-0.337 ns), u_inverter.a_valid into the operand registers (-0.234 ns; by the schedule a three-edge path that no exception states yet) and u_detector's w_second into the operands (-0.182 ns). On run 31's final database the failing paths are the alignment's item count into align_twice (to -0.501 ns at sign-off) and the start gain's input budget into u_inverter.a_channel, and one memory output pin is over its capacitance limit (66.33 fF against 64 fF). Run 31's whole sign-off has not been run, and no top has been built on its views; the flat timing script, which now applies the lane's exceptions inside each lane, has not run on the changed lane.
+- Lane setup: -0.931 ns at sign-off on run 28 (139 of 15,853 endpoints, TNS -38.7 ns); the flow's final stage, on the unscaled extraction, reads -0.555 ns. By launch (run 27): u_schedule.tail_at through the block rounder's input select into the operand registers and u_inverter's holding registers (63 endpoints, to -0.764 ns), u_inverter.d1_value through the rounder into the operand registers (38, to -0.960 ns), and u_pool's products into u_tracker (30, to -0.424 ns). The operand registers' own product paths leave no room for a later clock. On the changed RTL (run eq_lane 31, global route, global-route parasitics) those classes no longer lead; one-cycle paths by the schedule do: the alignment's item count into its term multiplexer (to -1.126 ns), u_pool's products into det H (to -1.082 ns) and a rounder's result into its holding registers (to -0.603 ns). After run 31's repair stage (flow's extraction) the worst groups are the alignment's item count into its term multiplexer (-0.337 ns), u_inverter.a_valid into the operand registers (-0.234 ns; by the schedule a three-edge path that no exception states yet) and u_detector's w_second into the operands (-0.182 ns). On run 31's final database the failing paths are the alignment's item count into align_twice (to -0.501 ns at sign-off) and the start gain's input budget into u_inverter.a_channel, and one memory output pin is over its capacitance limit (66.33 fF against 64 fF). On run 31 the long-life set-up read-back passes, the clock report gives 1.443 / 2.408 / 2.989 ns (min / mean / max, slow corner) and the trunk report fails with 58 items, since its congested global route took the trunk rule off 8 nets. Run 31's whole sign-off has not been run, and no top has been built on its views; the flat timing script, which now applies the lane's exceptions inside each lane, has not run on the changed lane.
 - Lane clock (run 28, `make clock-report`): register clock arrival at the slow corner 1.454 to 2.988 ns, mean 2.444 ns; the aim of about 2 ns is not met.
 - The skew stage sets its new nets' loads before each call of its electrical rounds and not between the rounds, so a net that a round splits keeps the whole net's load in the next round: on run 28 two hold delay cells' nets were given repeaters twice (6 repeaters on 4 nets).
 - Trunk report (`scripts/trunk_report.py`): fails on run eq_lane 28 with 40 short pieces on Metal2 and Metal3 off the pins of H-tree nets (7 after detailed routing, 36 after the repair stage), and on run seward_eq 19 with 13 (10 on run 16). The repair, sizing and skew stages route the trunk nets again whole.
