@@ -320,6 +320,7 @@ module eq_lane #(
     logic [8:0]       handoff_address;
     logic [2:0]       handoff_mu_n;
     logic [8:0]       tracker_address;
+    logic             tracker_held;
     logic             tracker_busy;
 
     lane_tracker u_tracker (
@@ -355,6 +356,7 @@ module eq_lane #(
         .handoff_address (handoff_address),
         .handoff_mu_n    (handoff_mu_n),
         .group_address   (tracker_address),
+        .address_held    (tracker_held),
         .busy            (tracker_busy)
     );
 
@@ -403,7 +405,7 @@ module eq_lane #(
     for (genvar c = 0; c < 2; c++) begin : g_context_hit
         assign holder_hit[c] = context_state[c] == 2'd2 && context_address[c] == candidate_address;
     end
-    assign holder_hit[2] = tracker_busy && tracker_address == candidate_address;
+    assign holder_hit[2] = tracker_held && tracker_address == candidate_address;
     for (genvar i = 0; i < 3; i++) begin : g_pending_hit
         assign holder_hit[3 + i] = pending_valid[i] && pending_address[i] == candidate_address;
     end

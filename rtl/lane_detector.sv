@@ -449,8 +449,8 @@ module lane_detector
 
     assign sum_batch        = batch_now(head_count, 3);
     assign difference_batch = batch_now(head_count, 4);
-    assign other_sum        = -field(read_channel, 4 * (1 - sum_batch[1]) + 2 * sum_batch[0] + 1)
-                              - field(read_channel, 4 * (1 - sum_batch[1]) + 2 * sum_batch[0]);
+    assign other_sum        = field(read_channel, 4 * (1 - sum_batch[1]) + 2 * sum_batch[0])
+                              + field(read_channel, 4 * (1 - sum_batch[1]) + 2 * sum_batch[0] + 1);
     assign other_difference = field(read_channel, 4 * (1 - difference_batch[1]) + 2 * difference_batch[0])
                               - field(read_channel, 4 * (1 - difference_batch[1]) + 2 * difference_batch[0] + 1);
 
@@ -458,7 +458,8 @@ module lane_detector
         for (genvar r = 0; r < 2; r++) begin : g_p_chain
             localparam int ITEM = 5 * (2 * s + r);
 
-            // a_ss conj(H[r][s]) in two multiplies, A_st conj(H[r][t]) in three
+            // a_ss conj(H[r][s]) in two multiplies, A_st conj(H[r][t]) in three; item 3 takes
+            // Re H + Im H, which fits 16 bits where d - c of conj(H) does not, and P2 subtracts it
             assign prep_a[ITEM]     = read_inverse[16 * s +: 16];
             assign prep_b[ITEM]     = field(read_channel, 4 * s + 2 * r);
             assign prep_a[ITEM + 1] = read_inverse[16 * s +: 16];
@@ -547,7 +548,7 @@ module lane_detector
     assign p1[0] = item_product[0];
     assign p1[1] = -item_product[1];
     assign p2[0] = item_product[2] - item_product[4];
-    assign p2[1] = item_product[2] + item_product[3];
+    assign p2[1] = item_product[2] - item_product[3];
 
     eq_clock_gate u_part_gate (
         .clk       (clk),

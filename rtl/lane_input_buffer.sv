@@ -53,7 +53,8 @@ module lane_input_buffer (
     input  logic [2:0]  decision_index,
     input  logic [31:0] decision_value,
 
-    // entry release: the tracker takes the oldest entry, or the oldest belongs to a partial group
+    // entry release: the tracker takes the oldest entry, or the oldest belongs to a partial group and
+    // its decision is written
     input  logic        track_free,
     input  logic [7:0]  skip_set
 );
@@ -182,7 +183,7 @@ module lane_input_buffer (
     logic oldest_free;
     logic [7:0] free_hit;
 
-    assign oldest_free = track_free || (write_ptr != free_ptr && skip[free_ptr[2:0]]);
+    assign oldest_free = track_free || (write_ptr != free_ptr && skip[free_ptr[2:0]] && detected[free_ptr[2:0]]);
 
     for (genvar e = 0; e < 8; e++) begin : g_flags
         assign free_hit[e] = oldest_free && (free_ptr[2:0] == 3'(e));

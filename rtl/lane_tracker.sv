@@ -42,6 +42,7 @@ module lane_tracker
     output logic [2:0]                   handoff_mu_n,
 
     output logic [8:0]                   group_address,
+    output logic                         address_held,
     output logic                         busy
 );
 
@@ -143,6 +144,18 @@ module lane_tracker
         group_address <= context_address[taken];
         group_mu_h    <= context_mu_h[taken];
         group_mu_n    <= context_mu_n[taken];
+    end
+
+    // group_address names a group of the tracker from its copy to the group's handoff; before the
+    // copy the taken group's context still holds it, and after the handoff the inverter does
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address_held <= 1'b0;
+        end else if (step_on && step_first && phase == 3'd2) begin
+            address_held <= 1'b1;
+        end else if (handoff_valid) begin
+            address_held <= 1'b0;
+        end
     end
 
     // step registers: the samples and the decisions or the known points
