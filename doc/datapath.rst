@@ -34,7 +34,7 @@ Every value is an integer in two's complement, and a real value is that integer 
    * - normalize(v)
      - for v > 0, u = trunc(v, lead(v) - 14), which lies in [2^14, 2^15), with the exponent lead(v) - 14
 
-A complex product is taken with three real multiplies. For (a + jb)(c + jd) the lane forms k1 = c (a + b), k2 = a (d - c) and k3 = b (c + d), and the result is (k1 - k3) + j (k1 + k2). Every operand pair that this chapter names for a three-multiply product is sized so that a + b, d - c and c + d fit 16 bits. The order of the real multiplies and their pipelining are free, because every intermediate sum is exact.
+A complex product is taken with three real multiplies. For (a + jb)(c + jd) the lane forms k1 = c (a + b), k2 = a (d - c) and k3 = b (c + d), and the result is (k1 - k3) + j (k1 + k2). For a product with a conjugate, (a + jb) conj(c + jd), it forms k1 = c (a + b), k2 = a (c + d) and k3 = b (c - d), and the result is (k1 - k3) + j (k1 - k2). The second form is needed for A_st conj(H[r][t]), because d - c of conj(H) is 2^15 at H = (-16384, -16384), while c + d and c - d of a channel value fit 16 bits. Every operand pair that this chapter names for a three-multiply product is sized so that the three pre-adds of its form fit 16 bits. The order of the real multiplies and their pipelining are free, because every intermediate sum is exact.
 
 Number formats
 --------------

@@ -229,7 +229,7 @@ def detector_prep(pool, group):
         v = []
         for r in range(2):
             p1 = pool.scale(diag[s], conj(group.channel[r][s]))
-            p2 = pool.cmul(off[s], conj(group.channel[r][t]))
+            p2 = pool.cmul_conj(off[s], group.channel[r][t])
             v.append(cadd(cmap(rnd, p1, exps[s] - f), cmap(rnd, p2, e01 - f)))
         vm, k = block([v[0][0], v[0][1], v[1][0], v[1][1]])
         q = [pool.scale(group.noise[r].mantissa, (vm[2 * r], vm[2 * r + 1])) for r in range(2)]

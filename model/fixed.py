@@ -71,6 +71,19 @@ class Pool:
         k3 = self.mul(ai, br + bi)
         return (k1 - k3, k1 + k2)
 
+    def cmul_conj(self, a, b):
+        # a conj(b) takes k2 = ar (br + bi) and subtracts it, because bi - br of conj(b) reaches
+        # 2^15 at b = (-2^14, -2^14)
+        ar, ai = a
+        br, bi = b
+        for pre in (ar + ai, br + bi, br - bi):
+            if not fits(pre, 16):
+                raise OperandError(f"pre-add wider than 16 bits: {a} x conj({b})")
+        k1 = self.mul(br, ar + ai)
+        k2 = self.mul(ar, br + bi)
+        k3 = self.mul(ai, br - bi)
+        return (k1 - k3, k1 - k2)
+
 
 def conj(z):
     return (z[0], -z[1])

@@ -7,7 +7,7 @@ from model.block import KNOWN, SewardModel
 from model.channel import modulate, pack_samples, unpack_samples
 from model.datapath import (Float, Group, demap, detect, detector_prep, invert, level, reciprocal,
                             snr_code, start_group, track, update_noise)
-from model.fixed import Pool
+from model.fixed import OperandError, Pool, conj
 
 
 def random_channel(rng, limit):
@@ -45,6 +45,25 @@ class Arithmetic(unittest.TestCase):
             samples = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(2)]
             for value in detect(Pool(), filt, samples):
                 self.assertTrue(all(-32768 <= part <= 32767 for part in value))
+
+    def test_conjugate_product_at_the_channel_corner(self):
+        corner = (-16384, -16384)
+        with self.assertRaises(OperandError):
+            Pool().cmul((16383, -16384), conj(corner))
+        for a in ((16383, 16383), (-16384, 16383), (16383, -16384), (-16384, -16384), (1, 0)):
+            for b in (corner, (16383, -16384), (-16384, 16383), (16383, 16383)):
+                exact = complex(*a) * complex(*b).conjugate()
+                self.assertEqual(Pool().cmul_conj(a, b), (int(exact.real), int(exact.imag)))
+
+    def test_detector_prep_with_a_corner_channel(self):
+        rng = random.Random(11)
+        for trial in range(200):
+            channel = random_channel(rng, 16383)
+            channel[trial % 2][1 - trial // 2 % 2] = (-16384, -16384)
+            noise = random_noise(rng)
+            group = Group(channel, noise, invert(Pool(), channel, noise))
+            filt = detector_prep(Pool(), group)
+            self.assertEqual(len(filt.rows), 2)
 
     def test_inverse_matches_floating_point(self):
         rng = np.random.default_rng(3)
