@@ -195,7 +195,7 @@ rst_n resets the clk domain and hresetn the hclk domain. Both are active low and
 - hresetn must be released synchronously to hclk, as AHB-Lite requires. The AHB address-phase and response registers take hresetn directly, so that a transfer in the first hclk cycle after the release is accepted, and its recovery and removal checks are timed with the AHB budget of 10 ns.
 - test_mode bypasses both synchronizers and the lanes' reset register, so in test mode the reset pins act on the registers directly. In shift mode the tester must hold both resets high.
 
-Either reset can be asserted alone and at any time. What each one does, alone or together and in either order of release, is given in the interface chapter (Resets). After the core reset ends, the core asks the fabric side for its configuration and then initializes the lane maps. The block therefore takes no carrier until hresetn has also been released with hclk running. With the fabric idle, the first fft_ready follows the release of rst_n by about 515 clk cycles (directed simulation, top chapter, Core sequence).
+Either reset can be asserted alone and at any time. What each one does, alone or together and in either order of release, is given in the interface chapter (Resets). After the core reset ends, the core asks the fabric side for its configuration and then initializes the lane maps. The block therefore takes no carrier until hresetn has also been released with hclk running. With the fabric idle, the first fft_ready follows the release of rst_n by 582 clk cycles at 115 and 50 MHz (directed simulation, top chapter, Core sequence).
 
 Port budgets
 ------------

@@ -173,7 +173,7 @@ Only 32-bit transfers (ahb_size = 2) to word-aligned addresses are supported. An
    * - 0x0004
      - COMMAND
      - WO, reads 0
-     - bit 0 APPLY, bit 1 RESTART; a 1 requests the action
+     - bit 0 APPLY, bit 1 RESTART; a 1 requests the action, and other bits are ignored
    * - 0x0008
      - STATUS
      - RO
@@ -215,7 +215,7 @@ Only 32-bit transfers (ahb_size = 2) to word-aligned addresses are supported. An
      - RO
      - word w (0 to 479), half h at 0x4000 + 8w + 4h
 
-The meaning of MU_H, MU_N, START_GAIN and START_NOISE, and of the TRAIN symbol, is given in the datapath chapter of the specification.
+Bits outside the fields read 0 and are ignored on a write. The meaning of MU_H, MU_N, START_GAIN and START_NOISE, and of the TRAIN symbol, is given in the datapath chapter of the specification.
 
 STATUS
 ~~~~~~
@@ -268,7 +268,7 @@ Each AHB access to the tone map or the SNR map is carried to the core domain by 
 
 - A tone-map write to any word of the active slot (ACTIVE_SLOT while SLOT_VALID is set) ends with ERROR and changes nothing. The check is made in the core at the cycle the write would be executed, so a write executed before the index 0 that makes its slot active completes and is used by that symbol.
 - An SNR-map read returns the entry with every lane report that reached the top before the cycle in which the read is executed in the core. A report that arrives in that cycle or later is written after the read. That cycle is not visible at the ports, so for a report made while the read waits, the read returns the old or the new entry.
-- Any map access while the core reset is asserted ends with ERROR and changes nothing. An access in flight when the core reset is asserted ends with ERROR, and a write in flight leaves the word either unchanged or written. The fabric side waits up to eight hclk cycles for the core to leave its reset before it gives the ERROR, so an access whose address phase falls in the last eight hclk cycles of a core reset can instead complete normally.
+- Any map access while the core reset is asserted ends with ERROR and changes nothing. An access in flight when rst_n falls ends with ERROR, unless the core had already executed it, in which case it completes normally. At 115 and 50 MHz this can happen when rst_n falls up to four hclk cycles before the response. A write in flight leaves the word either unchanged or written. The fabric side waits up to eight hclk cycles for the core to leave its reset before it gives the ERROR, so an access whose address phase falls in the last eight hclk cycles of a core reset can instead complete normally.
 
 Map restart
 -----------
@@ -293,12 +293,12 @@ The table gives the outcome wherever two requests can meet on one register, map 
      - part of the copy
    * - APPLY while APPLY_PENDING is set, or the core's configuration request while it is set
      - joins the pending apply. An APPLY executed in the hclk cycle in which the acknowledge returns starts a second copy. Both copies hold the same register values, because configuration writes are held meanwhile.
-   * - APPLY and RESTART in one COMMAND write, or RESTART written after APPLY_PENDING has cleared
+   * - APPLY and RESTART in one COMMAND write, or RESTART written after APPLY_PENDING has cleared, while no restart is pending
      - the restart initializes the lane maps with the new START_GAIN and START_NOISE
    * - APPLY written while RESTART_PENDING is set
-     - free. The restart uses the new start values only if the copy lands before its initialization starts. Firmware that needs the new values writes RESTART after APPLY_PENDING has cleared.
+     - free. The restart uses the new start values only if the copy lands before its initialization starts. Firmware that needs the new values writes RESTART after APPLY_PENDING and RESTART_PENDING have cleared.
    * - RESTART while RESTART_PENDING is set
-     - joins the pending restart. A RESTART executed in the hclk cycle in which the acknowledge returns starts a second restart.
+     - joins the pending restart. A RESTART executed in the hclk cycle in which the acknowledge returns starts a second restart. A joined restart uses new start values only if their copy lands before its initialization starts.
    * - RESTART, and an index 0 on offer as the request reaches the core
      - free. The index 0 is either accepted, and the restart waits for the next index 0, or held for the restart.
    * - tone-map write to a word of the active slot
@@ -321,14 +321,14 @@ The table gives the outcome wherever two requests can meet on one register, map 
 Zero-crossing timer
 -------------------
 
-zc_in passes a two-stage synchronizer and a glitch filter that takes a new level only after it has been stable for 2^FILTER core cycles. Each edge of the filtered level is a zero crossing. A timer tick occurs every PRESCALE + 1 core cycles. The half period is the number of ticks between two zero crossings. The timer is locked after four consecutive half periods within [CFG_ZC_MIN, CFG_ZC_MAX], and loses lock at a half period outside that range or when more than CFG_ZC_MAX ticks pass with no zero crossing. While locked, the slot of a core cycle is floor(4t/P), limited to 3, where t is the number of ticks since the last zero crossing and P the last measured half period. The reset values suit 50 Hz mains with 1,024 core cycles per tick (45 to 65 Hz).
+zc_in passes a two-stage synchronizer and a glitch filter that takes a new level only after it has been stable for 2^FILTER core cycles. Each edge of the filtered level is a zero crossing. The filtered level is 0 after a core reset, so a high zc_in then gives a crossing. A timer tick occurs every PRESCALE + 1 core cycles. The half period is the number of ticks between two zero crossings. The ticks from the release of rst_n to the first crossing count as a half period. The timer is locked after four consecutive half periods within [CFG_ZC_MIN, CFG_ZC_MAX], and loses lock at a half period outside that range or when more than CFG_ZC_MAX ticks pass with no zero crossing. While locked, the slot of a core cycle is floor(4t/P), limited to 3, where t is the number of ticks since the last zero crossing and P the last measured half period. The reset values suit 50 Hz mains with 1,024 core cycles per tick (45 to 65 Hz). From the release of rst_n to the configuration copy the timer runs with the reset values of CFG_ZC, CFG_ZC_MIN and CFG_ZC_MAX. A copy keeps t, the last half period and the lock, and the new settings act from that cycle.
 
 Resets
 ------
 
 Each clock domain has its own reset, and either can be asserted alone, at any time. Both are asserted asynchronously. rst_n takes effect on release two clk edges later, and hresetn two hclk edges later for everything except the AHB address-phase and response registers, which it releases directly. No port accepts a transfer while the logic behind it is in reset.
 
-Core reset (rst_n) alone. The datapath stops, carriers and LLR words inside the block are lost, and fft_ready and llr_valid go low. Tone map, SNR map and the fabric registers keep their content, and DISCARDS, SLOT_VALID and ACTIVE_SLOT return to 0. While rst_n is low, STATUS reads CORE_RESET = 1 and RUNNING = 0 (from two hclk cycles after it falls), the snapshot fields read 0, and map accesses end with ERROR and change nothing. Register accesses proceed. An access in flight when rst_n falls ends with ERROR, and a write in flight leaves the word either unchanged or written. An apply whose acknowledge had not returned to the fabric side is copied after the release, with the same data, even if the core had copied it before. A restart that had not finished runs again after the release.
+Core reset (rst_n) alone. The datapath stops, carriers and LLR words inside the block are lost, and fft_ready and llr_valid go low. Tone map, SNR map and the fabric registers keep their content, and DISCARDS, SLOT_VALID and ACTIVE_SLOT return to 0. SNR reports not yet written are lost, except that one being written may land. While rst_n is low, STATUS reads CORE_RESET = 1 and RUNNING = 0 (from two hclk cycles after it falls), the snapshot fields read 0, and map accesses end with ERROR and change nothing. Register accesses proceed. An access in flight when rst_n falls ends with ERROR, unless the core had already executed it, in which case it completes normally. At 115 and 50 MHz this can happen when rst_n falls up to four hclk cycles before the response. A write in flight leaves the word either unchanged or written. An apply whose acknowledge had not returned to the fabric side is copied after the release, with the same data, even if the core had copied it before. A restart that had not finished runs again after the release.
 
 The core requests its configuration 8 clk cycles after the synchronized release and the fabric side answers as it answers an APPLY (Configuration). The core then initializes the lane maps, raises fft_ready, and drops carriers up to the first index 0. An APPLY written while rst_n is low stays pending and completes with the copy after the release, and a configuration write behind it waits until then. A RESTART written or pending over the core reset runs after the initialization, at the first index 0 offered.
 

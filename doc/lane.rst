@@ -394,7 +394,7 @@ With one group every 32 cycles, the four carriers of a group reach the lane port
      - 34
      - 36
 
-The top adds 6 cycles, so a carrier takes 42 of the 44 cycles allowed. A carrier waits longer only when the FEC holds the link back, when groups arrive faster than one every 32 cycles after a symbol cut short, or when its group waits for a pending map write of the same address.
+The top adds 6 cycles, so a carrier takes 42 of the 44 cycles allowed. A carrier waits longer only when the FEC holds the link back, when groups arrive faster than one every 32 cycles after a symbol cut short, or when its group waits for a pending map write of the same address. Carriers accepted behind such a wait wait with it until the FFT link leaves a gap in which the lanes catch up.
 
 The output queue has OUT_DEPTH places, the output register included, and a slot takes a carrier only while the carriers in slots and the words in the queue are fewer than OUT_DEPTH. With llr_ready always high the queue never holds a slot back.
 

@@ -207,7 +207,7 @@ The 16 cycles cover the registers on both sides of the lane boundary, so a stale
 Configuration after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core leaves reset in CONFIG and raises its configuration request 8 cycles later. The request stays high until a copy arrives. The fabric side takes the rising request as an APPLY: it sets APPLY_PENDING, holds configuration writes and sends the configuration through the apply handshake. The copy into the shadow moves the core to INIT, where the start values are taken from the shadow and init_start is pulsed to all lanes one cycle later. The core runs when the lanes have written their maps. With the fabric idle, the first fft_ready follows the release of rst_n by about 515 cycles, most of them the 480 of the map initialization.
+The core leaves reset in CONFIG and raises its configuration request 8 cycles later. The request stays high until a copy arrives. The fabric side takes the rising request as an APPLY: it sets APPLY_PENDING, holds configuration writes and sends the configuration through the apply handshake. The copy into the shadow moves the core to INIT, where the start values are taken from the shadow and init_start is pulsed to all lanes one cycle later. The core runs when the lanes have written their maps. With the fabric idle, the first fft_ready follows the release of rst_n by 582 cycles at 115 and 50 MHz, most of them the 480 of the map initialization.
 
 Apply
 ~~~~~
@@ -265,7 +265,7 @@ Resets at the crossings
 
 A reset of the sending side drops req. The held data registers have no reset, so they keep what the receiver may still be copying, and they are loaded again only for a new transfer. After its reset the sender waits 4 hclk cycles (8 clk cycles for the configuration request) with req low, so that the receiver sees it fall, and its ack synchronizer reads high until the real ack has passed, so a transfer the receiver still works on is waited for. A receiver that sees req fall while it acts finishes the action without an acknowledge. An action that had started is therefore carried out once, with the data held at the request, and never repeated.
 
-A reset of the receiving side clears ack. For apply, configuration request and restart, the request synchronizer leaves reset low, so a request still held is taken again. Taking an apply twice copies the same held data, and a restart pending over a core reset runs after the initialization. For map accesses and snapshots the synchronizer leaves reset high, so a request raised before the reset is never taken. core_up stays low until the map receiver has seen the request low, so the fabric side always sees a core reset that hits an access. It then ends the access with ERROR, or returns the snapshot fields as 0, and drops the request.
+A reset of the receiving side clears ack. For apply, configuration request and restart, the request synchronizer leaves reset low, so a request still held is taken again. Taking an apply twice copies the same held data, and a restart pending over a core reset runs after the initialization. For map accesses and snapshots the synchronizer leaves reset high, so a request raised before the reset is never taken. core_up stays low until the map receiver has seen the request low, so the fabric side always sees a core reset that hits an access. It then ends an access whose acknowledge has not yet arrived with ERROR, or returns the snapshot fields as 0, and drops the request.
 
 A map access that starts while core_up is low waits up to eight hclk cycles for it to rise and otherwise ends with ERROR, so an access in the first cycle after the core reset ends completes normally. A STATUS, DISCARDS or ZC_PERIOD read takes a snapshot only while configured is high, and otherwise returns the snapshot fields as 0 at once.
 
@@ -288,17 +288,17 @@ The address-phase registers and ahb_readyout, ahb_resp and ahb_rdata are reset b
    * - STATUS, DISCARDS or ZC_PERIOD, core configured
      - 6
    * - tone-map write
-     - 6
+     - 6 or 7
    * - tone-map read
      - 8
    * - SNR-map read
-     - 9
+     - 8
    * - first transfer after hresetn rises
      - 3
    * - ERROR
      - 1, then the two ERROR cycles
 
-The counts are for clk at 115 MHz and hclk at 50 MHz. A map access takes a cycle or two longer when the datapath or a lane report has the macro.
+The counts are for isolated transfers with the core idle, with clk at 115 MHz and hclk at 50 MHz. A map access takes a cycle or two longer when the datapath or a lane report has the macro.
 
 Zero-crossing timer
 -------------------

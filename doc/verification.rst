@@ -118,7 +118,7 @@ All runs together must stay under 40 seconds of Verilator time, because gate-lev
      - resets, every register, the tone map window, IDLE, BUSY, an INCR4 burst, wrong sizes, unaligned and unmapped addresses, writes to read-only registers and to the SNR map. Then twelve tone-map writes with the map handshake settled, and twelve fabric resets, each followed by a tone-map write whose address phase is in the first hclk cycle after hresetn rises.
      - ID, reset values, every RW field, STATUS before and after bring-up, a write and a read in back-to-back transfers, a zero-wait OKAY for IDLE and BUSY, ERROR with nothing changed, and COMMAND reading 0. Each write after a fabric reset ends with OKAY, reads back, and takes at most 5 wait states more than the slowest settled write.
 
-The bound on the first tone-map write after a fabric reset follows from the crossings section of the top chapter. The address phase is sampled at the first hclk edge after hresetn rises. The fabric reset synchronizer releases at the second edge, the map sender holds req low for the next four, and req can rise at the seventh. A settled write raises req at the edge after its address phase, so the first write may take 5 more wait states, and a sender that waits one cycle longer takes 6. The run takes its reference from its own settled writes (6 or 7 wait states at this pair of clock periods) rather than from the wait-state table, because the phase of clk at the crossing moves the count by one either way.
+The bound on the first tone-map write after a fabric reset follows from the crossings section of the top chapter. The address phase is sampled at the first hclk edge after hresetn rises. The fabric reset synchronizer releases at the second edge, the map sender holds req low for the next four, and req can rise at the seventh. A settled write raises req at the edge after its address phase, so the first write may take 5 more wait states, and a sender that waits one cycle longer takes 6. The run takes its reference from its own settled writes rather than from the wait-state table, because the phase of clk at the crossing decides which of the table's two counts a write takes.
 
 The three-carrier symbols of test=zero_crossing are partial groups, which leave the lane maps alone, so the slot-1 symbol that follows still starts from start values.
 
@@ -171,7 +171,7 @@ Coverage of the interface chapter
      - every tone-map access while traffic runs
    * - tone-map write to the active slot ends with ERROR and changes nothing
      - test=tone_map
-   * - map access in core reset ends with ERROR, an access in flight ends with ERROR and leaves the word old or new
+   * - map access in core reset ends with ERROR, an access in flight ends with ERROR unless the core had executed it, and leaves the word old or new
      - test=core_reset
    * - restart at the next index 0 offered, start values, RESTART_PENDING
      - test=config
