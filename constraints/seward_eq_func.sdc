@@ -47,20 +47,21 @@ set_input_delay {*}$fabric -min 0.0 $inputs
 set_output_delay {*}$fabric -max 10.0 $outputs
 set_output_delay {*}$fabric -min 0.0 $outputs
 
-# scan chains, 0 to 14 on clk with the fft link's budget and 15 on hclk with the ahb budget
+# scan chains, 0 to 14 on clk and 15 on hclk, with the tester's shift budget
 for {set chain 0} {$chain < 16} {incr chain} {
-    if {$chain < 15} {
-        set clock $core
-        set outside_ns 3.3
-    } else {
-        set clock $fabric
-        set outside_ns 10.0
-    }
-    set_input_delay {*}$clock -max $outside_ns [get_ports "scan_in\[$chain\]"]
+    set clock [expr {$chain < 15 ? $core : $fabric}]
+    set_input_delay {*}$clock -max 10.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$clock -max $outside_ns [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$clock -max 10.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
+
+# with scan_en low every scan flop takes its functional input, so scan_in changes no register, although
+# the scan inputs' setup arcs carry no condition. Hold stays checked, because it equals the shift mode's
+# check and the flow repairs hold on this file only
+set_false_path -setup -from [get_ports scan_in*]
+# only the tester samples scan_out, at the shift rate that shift mode times. Hold stays checked as on scan_in
+set_false_path -setup -to [get_ports scan_out*]
 
 # asynchronous inputs, whose zero input delay only gives the timer a start for the bounds below
 set_input_delay 0.0 -clock clk [get_ports {rst_n zc_in}]

@@ -154,12 +154,12 @@ Top, functional mode
      - 10 ns
    * - scan_in[14:0], scan_out[14:0]
      - clk
-     - 3.3 ns
-     - 3.3 ns
+     - 10 ns, setup cut
+     - 10 ns, setup cut
    * - scan_in[15], scan_out[15]
      - hclk
-     - 10 ns
-     - 10 ns
+     - 10 ns, setup cut
+     - 10 ns, setup cut
    * - rst_n, zc_in
      - none
      - bounded at 8.0 ns
@@ -167,7 +167,7 @@ Top, functional mode
 
 The fabric asserts hresetn asynchronously and releases it synchronously to hclk, and the AHB address-phase registers take it directly so that a transfer in the first cycle after the release is accepted. hresetn is therefore timed with the bus, and its recovery and removal checks at those registers are real. rst_n is asynchronous at both edges and reaches only its synchronizer.
 
-The scan ports are timed in functional mode too, because the scan flops' data and scan inputs have unconditional setup arcs and the timer reaches the scan inputs whatever scan_en holds. They take the budget of their chain's clock domain (the FFT link's on clk, the AHB's on hclk), so no exception is needed for them.
+The scan flops' scan inputs have setup and hold arcs without a condition, so the timer reaches them from scan_in whatever scan_en holds, and the last flop of every chain drives scan_out in both modes. In functional mode scan_en is low, every scan flop takes its functional input and nothing samples scan_out, so these setup paths are false and are cut by two exceptions (table below). Their hold checks stay, because they equal the hold checks of shift mode (the same clock tree and a minimum delay of 0), and the flow repairs hold on the functional SDC only. The ports keep the tester's 10 ns as their maximum delay, as in shift mode, although no setup check uses it. signoff/seward_eq.toml therefore gives the scan ports no functional budget, only their driver and load.
 
 Shift mode
 ~~~~~~~~~~
@@ -192,11 +192,8 @@ Every lane port is registered on both sides of the boundary, so a path between t
      - skew between the top's register and the lane's mean arrival
      - 0.3 ns
    * -
-     - channel wire, up to 4 mm (west edge to lane 3)
-     - 1.2 ns
-   * -
-     - a scan port's own 3.3 ns, where a west-edge pin feeds lane 3
-     - 3.3 ns
+     - channel wire, up to 2.5 mm from the band's logic to a lane
+     - 0.75 ns
    * - lane, 3.045 ns
      - pin to port register, up to 1 mm across the logic
      - 0.3 ns
@@ -207,9 +204,9 @@ Every lane port is registered on both sides of the boundary, so a path between t
      - register setup, or clock to output on the way out
      - 0.4 ns
 
-The binding case is a scan chain that enters on the west edge and runs to lane 3: the port's 3.3 ns, the skew and about 1.2 ns of buffered wire leave 0.6 ns of the top's 5.4 ns. A functional net runs at most about 2.5 mm from the band to a lane and needs about 1.5 ns. The lane's own need is about 1.0 ns, so its 3.045 ns leave room for a port register placed away from the pin. The minimum delays of 0 ask each side to hold against data that changes at the mean clock edge.
+A functional net runs at most about 2.5 mm from the band to a lane and needs about 1.5 ns of the top's 5.4 ns. The scan ports take no part in this share, because their setup paths are cut in functional mode. The lane's own need is about 1.0 ns, so its 3.045 ns leave room for a port register placed away from the pin. The minimum delays of 0 ask each side to hold against data that changes at the mean clock edge.
 
-In shift mode the tester's 10 ns and up to 10 ns of the top's wiring lie outside the lane, so the lane's delays are 20 ns, half of the shift period.
+In shift mode the tester's 10 ns and up to 10 ns of the top's wiring lie outside the lane, so the lane's delays are 20 ns, half of the shift period. The longest such wiring runs about 5.5 mm along the band, from the west edge to lane 3's scan pins. On run seward_eq 14, whose repair had buffered it for a functional budget, it took 2.6 ns.
 
 Exceptions
 ----------
@@ -246,6 +243,12 @@ Every exception has its reason in a comment right above it in the SDC. No clock 
    * - set_false_path -hold from zc_in
      - top, both
      - the synchronizer takes an edge at any clock edge
+   * - set_false_path -setup from scan_in
+     - top, func
+     - with scan_en low every scan flop takes its functional input, so scan_in changes no register's state. Hold stays checked, as in shift mode
+   * - set_false_path -setup to scan_out
+     - top, func
+     - only the tester samples scan_out, at the shift rate that shift mode times. Hold stays checked, as in shift mode
    * - set_multicycle_path 3 -setup and 2 -hold from u_inverter's rounder select registers to the multipliers' operand registers
      - lane, func
      - an operand takes a block rounder's result only at phases 7 and 22, and no select changes at the two edges before either (specification, "Multicycle paths"; u_inverter's assertion)

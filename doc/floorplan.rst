@@ -271,7 +271,7 @@ Scan flops replace the plain flops in the floorplan step, ahead of the power gri
      - hclk
      - 15
 
-Chains 0 to 11 of the top are the lanes' own, wired to lane ports in the RTL.
+Chains 0 to 11 of the top are the lanes' own, wired to lane ports in the RTL. Their pins stand on the west edge with the other test pins, so the chains of lane 3 reach them through about 5.5 mm of the band. Their setup is timed only in shift mode, where that wire is far inside the budget (constraints chapter, Port budgets).
 
 Checks
 ------
@@ -296,7 +296,7 @@ scripts/check_floorplan.py reads a placed database and the flow's settings and f
    * - keep-outs
      - no cell overlaps a macro, judged on a legalized database (with --global-placement, as in CI, the count is only printed, since global placement leaves cells on the macros' edges)
    * - pins
-     - every signal pin on its edge and on Metal1 to Metal5, the top's north and west groups in the order of the pin-order file, clk and rst_n within 20 um of the centre
+     - every signal pin on its edge and on Metal1 to Metal5 (at the top, the FFT and LLR links, clk and rst_n on the north edge, and every AHB-Lite, zero-crossing, scan and test pin on the west edge), every row of the pin-order file on the edge of its pins, the top's north and west groups in the order of the pin-order file, clk and rst_n within 20 um of the centre
    * - layers
      - supply pins only on TopMetal1 (lane) or TopMetal2 (top), signals routed only on Metal1 to Metal5, and the settings agree
    * - scan

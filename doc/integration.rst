@@ -62,16 +62,13 @@ The flow builds a die of 6,168.96 x 3,076.92 um (18.98 mm2, which is also sign-o
      - fft_*, clk, rst_n, llr_*
      - Metal4, 0.4 x 2.0 um, 0.96 um (every second track)
    * - west
-     - scan_in and scan_out of chains 0 to 5 and 12 to 15, scan_en, test_mode, zc_in, hclk, hresetn, ahb_*
-     - Metal3, 2.0 x 0.4 um, 0.84 um (every second track)
-   * - east
-     - scan_in and scan_out of chains 6 to 11 (lanes 2 and 3)
+     - scan_in, scan_out, scan_en, test_mode, zc_in, hclk, hresetn, ahb_*
      - Metal3, 2.0 x 0.4 um, 0.84 um (every second track)
    * - whole die, west to east
      - VDD, VSS
      - TopMetal2 straps, see Power
 
-The pin order is held in flow/seward_eq/pin_order.tcl, which also gives each row's edge and layer. flow/seward_eq/pins.tcl places each row pin by pin from a fixed end in that order, and scripts/check_floorplan.py reads the placed order, edge and layer back and fails on any difference. The positions below follow from the pin script's rule on the present die (x for the north edge, y for the west and east edges, pin centres in um). They are computed, not read from a database.
+The pin order is held in flow/seward_eq/pin_order.tcl, which also gives each row's edge and layer. flow/seward_eq/pins.tcl places each row pin by pin from a fixed end in that order, and scripts/check_floorplan.py reads the placed order, edge and layer back and fails on any difference. The positions below follow from the pin script's rule on the present die (x for the north edge, y for the west edge, pin centres in um). They are computed, not read from a database.
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +89,9 @@ The pin order is held in flow/seward_eq/pin_order.tcl, which also gives each row
      - north
      - 3,104.64 to 3,244.80, starting 20 um east of the centre
      - west to east. The three control pins come first, then llr_data[0] (bit 0 of LLR 0 of stream 0) up to llr_data[143].
-   * - scan_in[0] to [5], scan_in[12] to [15], scan_out[0] to [5], scan_out[12] to [15], scan_en, test_mode, zc_in, hclk, hresetn, ahb_sel, ahb_addr[0] to [15], ahb_trans[0] to [1], ahb_write, ahb_size[0] to [2], ahb_burst[0] to [2], ahb_prot[0] to [3], ahb_ready, ahb_readyout, ahb_resp, ahb_wdata[0] to [31], ahb_rdata[0] to [31]
+   * - scan_in[0] to [15], scan_out[0] to [15], scan_en, test_mode, zc_in, hclk, hresetn, ahb_sel, ahb_addr[0] to [15], ahb_trans[0] to [1], ahb_write, ahb_size[0] to [2], ahb_burst[0] to [2], ahb_prot[0] to [3], ahb_ready, ahb_readyout, ahb_resp, ahb_wdata[0] to [31], ahb_rdata[0] to [31]
      - west
-     - 2,661.96 to 2,763.60, starting 20 um above the band's nominal south edge
-     - south to north, as listed
-   * - scan_in[6] to [11], scan_out[6] to [11]
-     - east
-     - 2,661.96 to 2,671.20, starting 20 um above the band's nominal south edge
+     - 2,661.96 to 2,773.68, starting 20 um above the band's nominal south edge
      - south to north, as listed
 
 Both links therefore read with bit 0 at the west end. The FFT's and the FEC's own pins must be ordered the same way to keep the chip-level wires from crossing.
@@ -223,11 +216,11 @@ Every budget counts from the mean clock arrival at the registers behind the port
      - 10 / 10 ns
    * - scan_in[14:0] / scan_out[14:0]
      - clk
-     - 3.3 / 3.3 ns
+     - hold only
      - 10 / 10 ns
    * - scan_in[15] / scan_out[15]
      - hclk
-     - 10 / 10 ns
+     - hold only
      - 10 / 10 ns
    * - rst_n
      - none
@@ -242,7 +235,7 @@ Every budget counts from the mean clock arrival at the registers behind the port
      - 0
      - 1
 
-The scan ports are timed in functional mode too, with the budget of their chain's domain, because the scan flops' scan inputs have setup arcs whatever scan_en holds. The budgets are met at sign-off on runs seward_eq 15, 16 and 19. With the chains of lanes 2 and 3 ending on the west edge, lane 3's chain end crossed 5.5 mm of the band and missed its output budget by 0.043 ns on run seward_eq 14, so their scan ports stand on the east edge.
+The scan ports have no setup budget in functional mode. There scan_en is low, so every scan flop takes its functional input and scan_out is not sampled, and the functional SDC cuts their setup paths. Their hold checks stay, with a minimum delay of 0 as in shift mode. At chip level their setup therefore matters only at the shift rate. All of them stand on the west edge, so the chains of lane 3 run about 5.5 mm along the band between their pins and the lane. That wire took 2.6 ns on run seward_eq 14, against about 30 ns that the shift period leaves inside the block.
 
 Power
 -----

@@ -24,7 +24,6 @@ TARGETS = {
         "chains": {"clk": 3, "hclk": 1},
         "pin_sides": {"fft_*": "north", "llr_*": "north", "clk": "north", "rst_n": "north",
                       "ahb_*": "west", "hclk": "west", "hresetn": "west", "zc_*": "west",
-                      **{f"scan_{port}[[]{chain}[]]": "east" for port in ("in", "out") for chain in range(6, 12)},
                       "scan_*": "west", "test_*": "west"},
         "supply_layer": "TopMetal2",
     },
@@ -248,13 +247,17 @@ def pin_side(bterm, die, micron):
     return sides
 
 
+def wanted_side(name, target):
+    return next((side for pattern, side in target["pin_sides"].items() if fnmatch.fnmatchcase(name, pattern)), None)
+
+
 def check_pins(block, target, die, micron):
     wrong = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        wanted = next((side for pattern, side in target["pin_sides"].items() if fnmatch.fnmatchcase(name, pattern)), None)
+        wanted = wanted_side(name, target)
         sides = pin_side(bterm, die, micron)
         if wanted and sides != {wanted}:
             wrong.append(f"{name} on {','.join(sorted(sides)) or 'no edge'}")
@@ -277,11 +280,10 @@ def pin_centre(block, name, micron):
     return ((boxes[0].xMin() + boxes[0].xMax()) / 2 / micron, (boxes[0].yMin() + boxes[0].yMax()) / 2 / micron)
 
 
-def check_pin_order(block, tcl_list, die, micron):
-    """The north, west and east pins stand in the order of the pin-order file."""
+def check_pin_order(block, tcl_list, target, die, micron):
+    """The north and west pins stand in the order of the pin-order file."""
     middle = (die[0] + die[2]) / 2
-    for group, axis, side in (("fft_pins", 0, "west"), ("llr_pins", 0, "east"), ("west_pins", 1, None),
-                              ("east_pins", 1, None)):
+    for group, axis, side in (("fft_pins", 0, "west"), ("llr_pins", 0, "east"), ("west_pins", 1, None)):
         names = tcl_list(group)
         places = [pin_centre(block, name, micron) for name in names]
         if None in places:
@@ -300,6 +302,9 @@ def check_pin_order(block, tcl_list, die, micron):
     rows = tcl_list("pin_rows")
     check(len(rows) % 3 == 0 and rows, "the pin-order file gives no edge and layer for its rows")
     for group, side, layer in zip(rows[0::3], rows[1::3], rows[2::3]):
+        astray = [name for name in tcl_list(group) if wanted_side(name, target) not in (None, side)]
+        check(not astray, f"the pin-order file puts {len(astray)} pins of {group} on the {side} edge, "
+              f"against the specification's sides: {', '.join(astray[:6])}")
         misplaced = []
         for name in tcl_list(group):
             bterm = block.findBTerm(name)
@@ -405,7 +410,7 @@ def main():
         check_strip_registers(block, value, tcl_list, micron)
     else:
         check_lanes(block, value, target, core, micron)
-        check_pin_order(block, tcl_list, die, micron)
+        check_pin_order(block, tcl_list, target, die, micron)
     check_keepouts(block, micron, not args.global_placement)
     check_pins(block, target, die, micron)
     check_layers(block, value, target)

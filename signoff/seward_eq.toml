@@ -34,20 +34,11 @@ lef = "$lane_views/eq_lane.lef"
 gds = "build/eq_lane/6_final.gds"
 lib = { slow = "$lane_views/eq_lane_slow.lib", typical = "$lane_views/eq_lane_typ.lib", fast = "$lane_views/eq_lane_fast.lib" }
 
-# test ports take their chain's interface budget in functional mode: the fft link's on clk, the ahb's on hclk
-[[timing.port]]
-name = ["scan_in[15]", "scan_out[15]"]
-modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
-
+# scan ports get no functional budget, because the func SDC cuts their setup paths (scan_en low keeps
+# every scan flop on its functional input, and nothing samples scan_out), so the shift mode's is their own
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_2"
 load_ff = 15
 

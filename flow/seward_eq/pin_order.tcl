@@ -12,18 +12,12 @@ set fft_pins [concat [bus fft_data 0 47] [bus fft_index 0 10] fft_valid fft_read
 set centre_pins {clk rst_n}
 set llr_pins [concat llr_first llr_valid llr_ready [bus llr_data 0 143]]
 
-# West edge of the band, south to north. The scan chains of lanes 0 and 1 (0 to 5) and of the
-# top (12 to 15) end here.
+# West edge of the band, south to north
 set west_pins [concat \
-    [bus scan_in 0 5] [bus scan_in 12 15] [bus scan_out 0 5] [bus scan_out 12 15] scan_en test_mode zc_in \
+    [bus scan_in 0 15] [bus scan_out 0 15] scan_en test_mode zc_in \
     hclk hresetn ahb_sel [bus ahb_addr 0 15] [bus ahb_trans 0 1] ahb_write \
     [bus ahb_size 0 2] [bus ahb_burst 0 2] [bus ahb_prot 0 3] ahb_ready ahb_readyout ahb_resp \
     [bus ahb_wdata 0 31] [bus ahb_rdata 0 31]]
-
-# East edge of the band, south to north: the scan chains of lanes 2 and 3 (6 to 11). From the
-# west edge, lane 3's chain ends crossed 5.5 mm of the band, 2.6 ns of the top's wire after the
-# lane's 4.35 ns clock-to-output, and missed its output budget (run seward_eq 14).
-set east_pins [concat [bus scan_in 6 11] [bus scan_out 6 11]]
 
 # edge and layer of each ordered row
 set pin_rows {
@@ -31,5 +25,4 @@ set pin_rows {
     centre_pins north Metal4
     llr_pins    north Metal4
     west_pins   west  Metal3
-    east_pins   east  Metal3
 }

@@ -33,11 +33,8 @@ proc place_pin_row {pins layer side start step} {
         } elseif {$side eq "west"} {
             place_pin -pin_name $pin -layer $layer -location [list 1.0 $place] \
                 -pin_size {2.0 0.4} -force_to_die_boundary
-        } elseif {$side eq "east"} {
-            place_pin -pin_name $pin -layer $layer -location [list [expr {$::die_width - 1.0}] $place] \
-                -pin_size {2.0 0.4} -force_to_die_boundary
         } else {
-            flow_error "pin row edge $side is not north, west or east"
+            flow_error "pin row edge $side is not north or west"
         }
         incr track $step
     }
@@ -52,8 +49,6 @@ place_pin_row $llr_pins $row_layer(llr_pins) $row_side(llr_pins) [expr {$middle 
 # fabric, zero crossing and test on the west edge of the band, from its south end
 set band_bottom [expr {$die_height - $core_margin_y - $band_height}]
 place_pin_row $west_pins $row_layer(west_pins) $row_side(west_pins) [expr {$band_bottom + 20.0}] $pin_tracks
-# the scan chains of the eastern lanes on the east edge of the band, from its south end
-place_pin_row $east_pins $row_layer(east_pins) $row_side(east_pins) [expr {$band_bottom + 20.0}] $pin_tracks
 
 # a port that no row names is left without a place
 foreach bterm [$block getBTerms] {
