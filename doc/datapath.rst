@@ -312,7 +312,7 @@ Each step is two chained multiplies (steps 1 and 3) with the subtraction between
 Training symbols
 ~~~~~~~~~~~~~~~~
 
-A symbol is a training symbol when TRAIN is set in the configuration taken at its index 0. The transmitter then sends, on every loaded stream, the QPSK point given by car_known, whatever the tone map says, while the detector and the demapper work as for any other symbol and the LLRs are produced with the tone-map loading. car_known comes from the PRBS x^11 + x^9 + 1 in an 11-bit register s[10:0] that holds all ones at index 0. Each step outputs b = s[10] xor s[8] and shifts the register left with b entering at s[0]. Carrier index i takes the outputs of steps 4i to 4i+3 as car_known[0] to car_known[3]. Carriers 0 to 7 get 0x0, 0x0, 0x6, 0x0, 0xC, 0x3, 0x8 and 0x9.
+A symbol is a training symbol when TRAIN is set in the configuration taken at its index 0. The transmitter then sends, on every loaded stream, the QPSK point given by car_known, whatever the tone map says, while the detector and the demapper work as for any other symbol and the LLRs are produced with the tone-map loading. The point of stream 0 comes from the PRBS x^11 + x^9 + 1 in an 11-bit register s[10:0] that holds all ones at index 0. Each step outputs b = s[10] xor s[8] and shifts the register left with b entering at s[0]. Carrier index i takes the outputs of steps 2i and 2i+1 as car_known[0] and car_known[1]. Stream 1 sends j^k times the point of stream 0, where k = i mod 4 is the carrier's place in its group. The two columns of a group's four training points are then orthogonal, which lets the tracker acquire the whole 2x2 channel of every group. Points that were proportional between the streams would teach it H along one direction only. Carriers 0 to 7 get car_known = 0x0, 0x4, 0xC, 0x8, 0xA, 0xD, 0xC and 0x8.
 
 Noise update
 ~~~~~~~~~~~~

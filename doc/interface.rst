@@ -243,12 +243,12 @@ STATUS
      - the zero-crossing timer is locked
    * - 5
      - SLOT_VALID
-     - an index 0 has been accepted since the last core reset
+     - a symbol is in progress in ACTIVE_SLOT. Set when an index 0 is accepted, and cleared when a carrier of index 1919 is accepted (dropped or not), when a restart holds an index 0 (Map restart), and by a core reset.
    * - [7:6]
      - ACTIVE_SLOT
-     - slot of the symbol that the last accepted index 0 started
+     - slot of the symbol that the last accepted index 0 started. It keeps its value when SLOT_VALID clears.
 
-Bits 4 to 7 and the DISCARDS and ZC_PERIOD registers are taken from the core by a snapshot at each read, with wait states until the snapshot arrives. While CORE_RESET reads 1, these fields read 0 and the read takes no snapshot.
+Bits 4 to 7 and the DISCARDS and ZC_PERIOD registers are taken from the core by a snapshot at each read, with wait states until the snapshot arrives. While CORE_RESET reads 1, these fields read 0 and the read takes no snapshot. A read whose snapshot is cut by a core reset completes with OKAY and returns 0 in these fields, however short the reset and even if hclk is stopped or slow while it lasts.
 
 Bits 2 and 3 and the decision whether to take a snapshot follow the core through a two-stage synchronizer on hclk, which the fabric reset clears. A read executed in the first hclk cycle in which the slave runs after a fabric reset therefore sees CORE_RESET = 1 and RUNNING = 0 whatever the core is doing, and returns 0 in the snapshot fields. This is the case for a STATUS, DISCARDS or ZC_PERIOD read whose address phase is in one of the first three hclk cycles after hresetn rises. A read with a later address phase sees the core's state.
 
@@ -266,7 +266,7 @@ Map accesses
 
 Each AHB access to the tone map or the SNR map is carried to the core domain by a four-phase handshake and executed there, with wait states on the AHB until it completes. Each 32-bit write to the tone map writes one half of a 64-bit word with the bit mask of that half. The datapath has priority on each macro. An AHB access waits for a free cycle and never delays a carrier or a lane report.
 
-- A tone-map write to any word of the active slot (ACTIVE_SLOT while SLOT_VALID is set) ends with ERROR and changes nothing. The check is made in the core at the cycle the write would be executed, so a write executed before the index 0 that makes its slot active completes and is used by that symbol.
+- A tone-map write to any word of the active slot (ACTIVE_SLOT while SLOT_VALID is set) ends with ERROR and changes nothing. The check is made in the core at the cycle the write would be executed, so a write executed before the index 0 that makes its slot active completes and is used by that symbol. Because SLOT_VALID clears at index 1919, firmware can change the loading of the slot in use between two symbols, whether or not the zero-crossing timer is locked, and the next symbol in that slot uses the new words.
 - An SNR-map read returns the entry with every lane report that reached the top before the cycle in which the read is executed in the core. A report that arrives in that cycle or later is written after the read. That cycle is not visible at the ports, so for a report made while the read waits, the read returns the old or the new entry.
 - Any map access while the core reset is asserted ends with ERROR and changes nothing. An access in flight when rst_n falls ends with ERROR, unless the core had already executed it, in which case it completes normally. At 115 and 50 MHz this can happen when rst_n falls up to four hclk cycles before the response. A write in flight leaves the word either unchanged or written. The fabric side waits up to eight hclk cycles for the core to leave its reset before it gives the ERROR, so an access whose address phase falls in the last eight hclk cycles of a core reset can instead complete normally.
 
@@ -275,7 +275,7 @@ Map restart
 
 A write of RESTART sets RESTART_PENDING. The core then stops accepting carriers when the next index 0 is offered (that carrier is held, not dropped), waits until every lane has finished the map writes of the groups it holds, writes the start values into every lane map (480 cycles), and resumes with the held carrier. RESTART_PENDING then clears. Carriers with other indices are accepted until the index 0 is offered, and every accepted carrier gets its LLR word, so a restart loses and repeats no word. A restart stays pending for as long as no index 0 is offered.
 
-The start values are START_GAIN and START_NOISE as the core holds them when the initialization starts. The tone map, the SNR map, SLOT_VALID and ACTIVE_SLOT are not changed by a restart. ACTIVE_SLOT changes when the held index 0 is accepted.
+The start values are START_GAIN and START_NOISE as the core holds them when the initialization starts. The tone map, the SNR map and ACTIVE_SLOT are not changed by a restart. SLOT_VALID clears in the cycle in which the restart holds the index 0, so firmware can write the slot of the symbol before while the lanes drain and initialize, and the held index 0 uses those words. SLOT_VALID is set and ACTIVE_SLOT changes when the held index 0 is accepted.
 
 Requests that meet
 ------------------
@@ -307,6 +307,8 @@ The table gives the outcome wherever two requests can meet on one register, map 
      - waits for a cycle in which the datapath does not read that macro, then completes with OKAY. The datapath never reads it in the running symbol.
    * - tone-map write and the acceptance of an index 0 that starts a symbol in the written slot
      - a write executed before the accept cycle completes and that symbol reads the new word. The datapath holds the macro in the accept cycle, and from the next cycle the slot is active, so a later write ends with ERROR.
+   * - tone-map write to the active slot and the acceptance of index 1919, or a restart holding an index 0
+     - a write executed in or before that cycle ends with ERROR. One executed later completes and is used from the next index 0.
    * - tone-map read of the active slot
      - completes with the current word
    * - SNR-map read and a lane report to the same word

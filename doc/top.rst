@@ -60,7 +60,7 @@ fft_ready is a register and is never high in two consecutive cycles. In a cycle 
 
 Because the FFT must hold an offered carrier until it is taken, the carrier taken in the next cycle is the one examined. Discarding starts at a core reset or with a carrier whose index is neither 0 nor the previous accepted index plus one, and lasts until the next index 0. An index above 1919 is outside the FFT link's range and starts a discard in the same way, so no lane map word outside the symbol is touched. Dropped carriers are counted in DISCARDS, saturating at 0xFFFF, and produce no order entry and no lane traffic.
 
-When an index 0 is accepted, the zero-crossing slot of that cycle and the CFG_TRACK fields of the shadow configuration are stored for the symbol, SLOT_VALID is set and ACTIVE_SLOT takes the slot. A copy made in the same cycle is therefore used from the next index 0.
+When an index 0 is accepted, the zero-crossing slot of that cycle and the CFG_TRACK fields of the shadow configuration are stored for the symbol, SLOT_VALID is set and ACTIVE_SLOT takes the slot. A copy made in the same cycle is therefore used from the next index 0. SLOT_VALID reads 0 from the cycle after a carrier of index 1919 is accepted, dropped or not, and from the cycle after a restart holds an index 0 (Map restart). ACTIVE_SLOT keeps its value.
 
 Each lane has 8 credits, one per place in its input buffer. A credit is taken when a carrier for the lane is accepted and returned one cycle after the lane pulses car_credit.
 
@@ -98,7 +98,7 @@ After a discard the next carrier taken is an index 0, so every group a lane rece
 Known-point signs
 ~~~~~~~~~~~~~~~~~
 
-The signs come from the sequence x^11 + x^9 + 1 in an 11-bit register r, which is set to all ones for index 0. With r the value before the carrier, the four signs are the four feedback bits of four steps r = {r[9:0], r[10] ^ r[8]}:
+The signs of stream 0 come from the sequence x^11 + x^9 + 1 in an 11-bit register r, which is set to all ones for index 0. With r the value before the carrier, they are the feedback bits of two steps r = {r[9:0], r[10] ^ r[8]}. The signs of stream 1 turn the point of stream 0 by j^k, where k = i[1:0] for carrier index i:
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +114,19 @@ The signs come from the sequence x^11 + x^9 + 1 in an 11-bit register r, which i
      - r[9] ^ r[7]
    * - car_known[2]
      - stream 1 I
-     - r[8] ^ r[6]
+     - (i[0] ? car_known[1] : car_known[0]) ^ i[1] ^ i[0]
    * - car_known[3]
      - stream 1 Q
-     - r[7] ^ r[5]
+     - (i[0] ? car_known[0] : car_known[1]) ^ i[1]
 
-r then becomes {r[6:0], car_known[0], car_known[1], car_known[2], car_known[3]}. Ingress takes the four steps of a carrier in one cycle, once per carrier dealt, so carrier i of a symbol carries steps 4i to 4i+3 of the sequence defined in the datapath chapter, as known_bits of the reference model does.
+r then becomes {r[8:0], car_known[0], car_known[1]}. Ingress takes the two steps of a carrier in one cycle, once per carrier dealt, so carrier i of a symbol carries steps 2i and 2i+1 of the sequence defined in the datapath chapter, as known_bits of the reference model does.
 
 Tone map
 --------
 
 Slot s, word w is at address (s mod 2) x 240 + w of u_tone_map_low for slots 0 and 1 and of u_tone_map_high for slots 2 and 3. A firmware offset 240 s + w below 480 addresses the low macro directly, and one of 480 or more addresses the high macro at the offset less 480.
 
-The datapath reads one word for every carrier whose index is a multiple of 8, in the cycle the carrier is accepted, and keeps the word for the next seven carriers. A firmware access to a macro waits while a read of that macro could be issued, that is while fft_ready is high for such a carrier, so an access never delays a carrier. A firmware write is a masked write of one half of the 64-bit word. It is refused with ERROR in the cycle it would be issued if SLOT_VALID is set and the slot addressed is ACTIVE_SLOT as it stands in that cycle. A write issued before the cycle in which an index 0 is accepted therefore completes, and that index 0 reads the new word.
+The datapath reads one word for every carrier whose index is a multiple of 8, in the cycle the carrier is accepted, and keeps the word for the next seven carriers. A firmware access to a macro waits while a read of that macro could be issued, that is while fft_ready is high for such a carrier, so an access never delays a carrier. A firmware write is a masked write of one half of the 64-bit word. It is refused with ERROR in the cycle it would be issued if SLOT_VALID is set and the slot addressed is ACTIVE_SLOT as it stands in that cycle. A write issued before the cycle in which an index 0 is accepted therefore completes, and that index 0 reads the new word. The last word of a symbol is read when index 1912 is accepted, at least 14 cycles before index 1919, so a write let through once SLOT_VALID has cleared never reaches a word that the symbol still needs.
 
 Merge
 -----
@@ -222,7 +222,7 @@ A write of RESTART sets RESTART_PENDING and sends the restart request. The core 
 Crossings
 ---------
 
-Only eq_sync and eq_reset_sync synchronize. zc_in passes an eq_sync in the clk domain. Three core levels reach hclk through one eq_sync: core_up (the map receiver is live), configured (the core has left CONFIG, the inverse of CORE_RESET) and running (RUNNING). Every other crossing is a four-phase handshake.
+Only eq_sync and eq_reset_sync synchronize. zc_in passes an eq_sync in the clk domain. Three core levels reach hclk through one eq_sync: core_up (the map and snapshot receivers are live), configured (the core has left CONFIG, the inverse of CORE_RESET) and running (RUNNING). Every other crossing is a four-phase handshake.
 
 The sender loads its held data and raises req. The receiver sees the synchronized request rise, copies the held data into its own registers, acts, and raises ack. The sender drops req when it sees ack, and the receiver drops ack when it sees req low. The sender starts a new transfer only when its synchronized ack is low. Data that crosses with a handshake is qualified, since the register that takes it is enabled by the synchronized req or ack of its own domain. Every crossing path is bounded by a maximum delay of 8.0 ns.
 
@@ -265,9 +265,9 @@ Resets at the crossings
 
 A reset of the sending side drops req. The held data registers have no reset, so they keep what the receiver may still be copying, and they are loaded again only for a new transfer. After its reset the sender waits 4 hclk cycles (8 clk cycles for the configuration request) with req low, so that the receiver sees it fall, and its ack synchronizer reads high until the real ack has passed, so a transfer the receiver still works on is waited for. A receiver that sees req fall while it acts finishes the action without an acknowledge. An action that had started is therefore carried out once, with the data held at the request, and never repeated.
 
-A reset of the receiving side clears ack. For apply, configuration request and restart, the request synchronizer leaves reset low, so a request still held is taken again. Taking an apply twice copies the same held data, and a restart pending over a core reset runs after the initialization. For map accesses and snapshots the synchronizer leaves reset high, so a request raised before the reset is never taken. core_up stays low until the map receiver has seen the request low, so the fabric side always sees a core reset that hits an access. It then ends an access whose acknowledge has not yet arrived with ERROR, or returns the snapshot fields as 0, and drops the request.
+A reset of the receiving side clears ack. For apply, configuration request and restart, the request synchronizer leaves reset low, so a request still held is taken again. Taking an apply twice copies the same held data, and a restart pending over a core reset runs after the initialization. For map accesses and snapshots the synchronizer leaves reset high, so a request raised before the reset is never taken. core_up stays low until both the map and the snapshot receiver have seen their requests low, so the fabric side always sees a core reset that hits an access, even one that hclk never samples with configured low. That happens when an apply is held over a short reset, because the core copies it again a few clk cycles after the release. It then ends an access whose acknowledge has not yet arrived with ERROR, or returns the snapshot fields as 0, and drops the request.
 
-A map access that starts while core_up is low waits up to eight hclk cycles for it to rise and otherwise ends with ERROR, so an access in the first cycle after the core reset ends completes normally. A STATUS, DISCARDS or ZC_PERIOD read takes a snapshot only while configured is high, and otherwise returns the snapshot fields as 0 at once.
+A map access that starts while core_up is low waits up to eight hclk cycles for it to rise and otherwise ends with ERROR, so an access in the first cycle after the core reset ends completes normally. A STATUS, DISCARDS or ZC_PERIOD read returns the snapshot fields as 0 at once while configured is low. Otherwise it waits for core_up and takes a snapshot, and the fields still read 0 if configured is low when the snapshot arrives.
 
 A fabric reset while the core waits in CONFIG can cost one extra copy: if the reset falls after the fabric sent the configuration but before the core dropped its request, the fabric takes the request again and the core later copies the fabric's reset values. Both copies are complete, and the core is not yet running.
 

@@ -45,12 +45,19 @@ class Config:
 def known_bits(count):
     state = 0x7FF
     out = []
-    for _ in range(count):
+    for index in range(count):
         bits = 0
-        for position in range(4):
+        for position in range(2):
             bit = ((state >> 10) ^ (state >> 8)) & 1
             state = ((state << 1) | bit) & 0x7FF
             bits |= bit << position
+
+        # stream 1 sends j^k times the point of stream 0, k = index mod 4
+        re = -1 if bits & 1 else 1
+        im = -1 if bits & 2 else 1
+        for _ in range(index % 4):
+            re, im = -im, re
+        bits |= (re < 0) << 2 | (im < 0) << 3
         out.append(bits)
     return out
 
@@ -133,6 +140,7 @@ class SewardModel:
         self.slot_valid = False
 
     def restart(self):
+        # the held index 0 clears slot_valid and is accepted with the next symbol, which sets it again
         self.init_maps()
 
     def tone_write(self, address, data):
@@ -181,6 +189,8 @@ class SewardModel:
                     self.close_group(pending)
                 pending = None
                 self.discarding = True
+            if index == CARRIERS - 1:
+                self.slot_valid = False
             if self.discarding:
                 self.discards = min(0xFFFF, self.discards + 1)
                 self.previous = index

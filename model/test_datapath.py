@@ -5,8 +5,8 @@ import numpy as np
 
 from model.block import KNOWN, SewardModel
 from model.channel import modulate, pack_samples, unpack_samples
-from model.datapath import (Float, Group, demap, detect, detector_prep, invert, level, reciprocal,
-                            snr_code, start_group, track, update_noise)
+from model.datapath import (Float, Group, demap, detect, detector_prep, invert, known_point, level,
+                            reciprocal, snr_code, start_group, track, update_noise)
 from model.fixed import OperandError, Pool, conj
 
 
@@ -156,13 +156,19 @@ class Tracking(unittest.TestCase):
     def test_known_bits(self):
         state = 0x7FF
         first = []
-        for _ in range(8):
+        for _ in range(16):
             bit = ((state >> 10) ^ (state >> 8)) & 1
             state = ((state << 1) | bit) & 0x7FF
             first.append(bit)
-        self.assertEqual(KNOWN[0], first[0] | first[1] << 1 | first[2] << 2 | first[3] << 3)
-        period = len(set(tuple(KNOWN[i:i + 3]) for i in range(0, 1917)))
+        self.assertEqual([bits & 3 for bits in KNOWN[:8]], [first[2 * i] | first[2 * i + 1] << 1 for i in range(8)])
+        period = len(set(tuple(bits & 3 for bits in KNOWN[i:i + 6]) for i in range(0, 1915)))
         self.assertGreater(period, 1000)
+
+    def test_training_points_have_rank_two(self):
+        for group in range(len(KNOWN) // 4):
+            points = [known_point(KNOWN[4 * group + k], (2, 2)) for k in range(4)]
+            matrix = np.array([[complex(*point) for point in carrier] for carrier in points])
+            self.assertEqual(np.linalg.matrix_rank(matrix), 2, f"group {group}")
 
 
 class Samples(unittest.TestCase):

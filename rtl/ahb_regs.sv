@@ -253,7 +253,7 @@ module ahb_regs (
                         map_start = core_up && map_ready;
                         error_start = !core_up && (core_wait == CORE_WAIT_CYCLES);
                     end else if (snapshot_read) begin
-                        snap_start = core_configured && snap_ready;
+                        snap_start = core_configured && core_up && snap_ready;
                         finish = !core_configured;
                     end else if (config_write) begin
                         finish = !apply_pending;
@@ -275,7 +275,7 @@ module ahb_regs (
             SNAP: begin
                 if (snap_done) begin
                     finish = 1'b1;
-                end else if (!core_configured) begin
+                end else if (!core_configured || !core_up) begin
                     snap_abort = 1'b1;
                     finish = 1'b1;
                 end
@@ -292,7 +292,7 @@ module ahb_regs (
     // the snapshot fields read 0 whenever the core has not taken its configuration
     always_comb begin
         snapshot = '0;
-        if (state == SNAP && snap_done) begin
+        if (state == SNAP && snap_done && core_configured) begin
             snapshot = snap_data;
         end
     end

@@ -336,6 +336,7 @@ module eq_cdc (
     logic        snap_req;
     logic        snap_ack;
     logic        snap_take;
+    logic        snap_live;
     logic        snap_tx_done;
     logic [39:0] snap_held;
 
@@ -362,7 +363,7 @@ module eq_cdc (
         .take      (snap_take),
         .busy      (),
         .ack       (snap_ack),
-        .live      ()
+        .live      (snap_live)
     );
 
     always_ff @(posedge clk) begin
@@ -389,12 +390,13 @@ module eq_cdc (
     logic       core_up;
     logic [2:0] core_state_fabric;
 
-    // core_up stays low while a map request held across a core reset is outstanding, so the fabric always sees it
+    // core_up stays low while a map or snapshot request held across a core reset is outstanding, so the
+    // fabric always sees that reset even when hclk samples none of its configured level
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_up <= 1'b0;
         end else begin
-            core_up <= map_live;
+            core_up <= map_live && snap_live;
         end
     end
 

@@ -91,6 +91,7 @@ module ingress (
     logic        offer_drop;
     logic        offer_ok;
     logic        next_zero;
+    logic        next_last;
     logic        next_drop;
     logic        next_read;
     logic [1:0]  next_lane;
@@ -116,11 +117,13 @@ module ingress (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_zero <= 1'b0;
+            next_last <= 1'b0;
             next_drop <= 1'b1;
             next_read <= 1'b0;
             next_lane <= '0;
         end else if (!fft_ready) begin
             next_zero <= offer_zero;
+            next_last <= (fft_index == 11'd1919);
             next_drop <= offer_drop;
             next_read <= (fft_index[2:0] == 3'd0);
             next_lane <= fft_index[3:2];
@@ -162,9 +165,17 @@ module ingress (
                 slot_valid   <= 1'b1;
                 active_slot  <= zc_slot;
             end
+
+            // the symbol's last tone word was read at index 1912, so firmware may write its slot from here
+            if (next_last) begin
+                slot_valid <= 1'b0;
+            end
+
             if (next_drop && discards != 16'hFFFF) begin
                 discards <= discards + 1'b1;
             end
+        end else if (restart_hold) begin
+            slot_valid <= 1'b0;
         end
     end
 
@@ -226,7 +237,7 @@ module ingress (
         end
     end
 
-    // known-point signs from the prbs x^11 + x^9 + 1, restarted at index 0
+    // known-point signs of stream 0 from the prbs x^11 + x^9 + 1, restarted at index 0
     logic [10:0] prbs;
     logic [10:0] prbs_base;
     logic [3:0]  known;
@@ -234,14 +245,16 @@ module ingress (
     assign prbs_base = s0_zero ? 11'h7FF : prbs;
     assign known[0]  = prbs_base[10] ^ prbs_base[8];
     assign known[1]  = prbs_base[9] ^ prbs_base[7];
-    assign known[2]  = prbs_base[8] ^ prbs_base[6];
-    assign known[3]  = prbs_base[7] ^ prbs_base[5];
+
+    // stream 1 sends j^k times the point of stream 0, k = index mod 4
+    assign known[2]  = (s0_index[0] ? known[1] : known[0]) ^ (s0_index[1] ^ s0_index[0]);
+    assign known[3]  = (s0_index[0] ? known[0] : known[1]) ^ s0_index[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prbs <= 11'h7FF;
         end else if (s1_valid) begin
-            prbs <= {prbs_base[6:0], known[0], known[1], known[2], known[3]};
+            prbs <= {prbs_base[8:0], known[0], known[1]};
         end
     end
 
