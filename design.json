@@ -71,15 +71,15 @@
       "+test=workload",
       "+test=stalls",
       "+test=qam4096",
-      "+test=training",
-      "+test=noise",
-      "+test=discontinuity",
-      "+test=core_reset",
+      "+test=training,acquisition",
+      "+test=noise,channel_limit",
+      "+test=discontinuity,partial_groups",
+      "+test=core_reset,snapshot_reset",
       "+test=fabric_reset,resets_both",
-      "+test=tone_map",
+      "+test=tone_map,latency",
       "+test=config,conflicts",
       "+test=zero_crossing",
-      "+test=ahb"
+      "+test=ahb,slot_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ Each run is selected by a plusarg (+test=workload and so on) and ends with BENCH
 Bench
 -----
 
-clk runs at the period given by +period_ns (8.695 ns by default). hclk runs at 20.013 ns instead of 20 ns, so its edges drift through every phase of clk and each crossing is exercised at many phase relations. Both resets are asserted together at the start. hresetn is released on an hclk edge, as the fabric does, and rst_n at an arbitrary phase. scan_en, test_mode and scan_in are held at 0.
+clk runs at the period given by +period_ns (8.695 ns by default). hclk runs at 20.013 ns instead of 20 ns, so its edges drift through every phase of clk and each crossing is exercised at many phase relations. test=snapshot_reset also stops hclk for a while and runs it at 100 ns. Both resets are asserted together at the start. hresetn is released on an hclk edge, as the fabric does, and rst_n at an arbitrary phase. scan_en, test_mode and scan_in are held at 0.
 
 The carrier driver takes carriers from a queue and holds fft_data and fft_index while fft_valid is high and the carrier is not taken. While fft_valid is low the data and index inputs carry random values. Each accepted carrier is passed through the discard rule of the interface chapter, kept in the bench's own DISCARDS count when it is dropped, and otherwise queued with the word that the model gives for it. A carrier that the rule keeps but the model drops, or the reverse, is an error, so a disagreement between the two is reported rather than hidden.
 
@@ -77,18 +77,34 @@ All runs together must stay under 40 seconds of Verilator time, because gate-lev
      - rotated
      - training symbols (TRAIN set and applied), then data symbols, on a rotated channel in even groups and swapped streams in odd groups
      - every word, and the transmitted bits of the data symbols from the LLR signs
+   * - test=training,acquisition
+     - rotated, then acquisition
+     - test=training as above, then both resets and five 1,920-carrier training symbols at MU_H = MU_N = 0 over j 300 I in even groups and swapped streams in odd groups, with noise of 6 LSB per real dimension, followed by one data symbol at MU_H = 2
+     - every word, and the transmitted bits of every carrier of the data symbol from the LLR signs. A group whose training points are proportional between the two streams learns its channel along one direction only and then decides its bits wrongly (datapath chapter, Training symbols).
    * - test=noise
      - noise_per_chain, ceiling
      - swapped streams with unequal chain noise, training then data symbols at other MU_H and MU_N, then a core reset into the ceiling case: sixteen noiseless 64-carrier symbols that hold the inverse noise at its ceiling
      - every word and SNR entry of both cases, and DISCARDS at 0
+   * - test=noise,channel_limit
+     - noise_per_chain, ceiling, then channel_limit
+     - test=noise as above, then both resets and six QPSK symbols at MU_H = MU_N = 0 over a channel whose H[1][0] moves past the channel format's limit to -1150 - j1150 LSB, followed by six symbols at the reset CFG_TRACK
+     - every word, the SNR entries and DISCARDS. Most data groups are detected with H[1][0] stored as (-16384, -16384), where the difference of the parts of conj(H) is 2^15, so the words show whether A_st conj(H[r][t]) is formed exactly (datapath chapter, Conventions).
    * - test=discontinuity
      - cut
      - five carriers ahead of the first index 0, a symbol cut after index 5, a full symbol, a skipped index, a short symbol
      - every word after each index 0, and DISCARDS after each symbol and at the end
+   * - test=discontinuity,partial_groups
+     - cut, then partial_groups
+     - test=discontinuity as above, then both resets and four rounds of 64-QAM symbols of index 0 to 1, 0 to 3, 0 to 2 and 0 to 3 at full rate and MU_H = MU_N = 0, each round after the last map write and 8 cycles later on a 256-cycle grid, then a symbol of index 0 to 3
+     - every word and the SNR entry of group 0. Partial and full groups of lane 0 follow each other, and every full-group carrier has a decision that differs from those of the partial groups beside it, so a tracker step that takes another carrier's decision changes the group's words (datapath chapter, Tracker).
    * - test=core_reset
      - base, first symbol
      - rst_n alone in mid-symbol during the snapshot of a STATUS read, in the data phase of a tone-map write and right after an APPLY write, each followed by dropped carriers and the symbol again. Then hresetn alone, an APPLY as the first transfer after it with a CFG_START write behind it, a RESTART and the first 64 carriers of the symbol.
      - The interrupted STATUS read completes with OKAY, and reads 0 in bits 4 to 7 if CORE_RESET is set. STATUS, DISCARDS and ZC_PERIOD during reset. Map accesses in reset end with ERROR and change nothing, and an APPLY written in reset stays pending until the copy at release. The interrupted write ends with ERROR or OKAY and leaves the old or the new word. The first carrier is taken at least 480 cycles after release, a tone-map read in the first hclk cycle after that works, both maps keep their content, two further applies complete, and every word after each reset is right. The CFG_START write behind the APPLY after hresetn gets wait states and does not reach the core, so the words after the restart come from the reset start values.
+   * - test=core_reset,snapshot_reset
+     - base, then start
+     - test=core_reset as above, then both resets and eight trials of an APPLY with a STATUS read behind it, each after a three-carrier symbol. In four, hclk stops 1 to 4 hclk edges after the STATUS address phase, rst_n is low for one clk cycle 20 clk cycles later, and hclk starts again 200 clk cycles after that. In the other four, hclk runs at 10 MHz and the one-cycle core reset comes 1, 3, 5 or 20 clk cycles after the first hclk edge behind the address phase.
+     - both transfers complete with OKAY within 4,000 clk cycles of hclk running again. Bits 4 to 7 read either 0 or the state before the reset (SLOT_VALID in slot 0), and 0 whenever CORE_RESET is set. The APPLY is copied, the core runs again, and STATUS then shows SLOT_VALID clear.
    * - test=fabric_reset
      - noise_per_chain
      - hresetn alone in mid-traffic, in the data phase of a tone-map write and right after an APPLY of the configuration that the core holds, with the FFT slowed so that all three fall in the data symbols
@@ -97,6 +113,10 @@ All runs together must stay under 40 seconds of Verilator time, because gate-lev
      - tone_write
      - writes to words of the active slot and of slots 2 and 3 during the first symbol, then the case's own writes and its second symbol
      - ERROR and no change for the active slot, OKAY and the new value for the others, the responses that the case expects, and the second symbol on the unchanged slot-0 loading
+   * - test=tone_map,latency
+     - tone_write, then latency
+     - test=tone_map as above, then both resets and 32 symbols of 32 carriers with llr_ready always high and the timer unlocked. Each symbol waits until every map write of the one before is done and starts one cycle later on a 256-cycle grid, so the second group of each lane meets the lane's frame at every phase.
+     - every word and the SNR entries, and at most 44 cycles from acceptance to word for every carrier, since neither FEC backpressure, nor groups faster than one per 32 cycles, nor a pending map write of the same address applies
    * - test=config
      - apply, start
      - the case's change of CFG_TRACK applied in three passes: completed just ahead of the next index 0, written right after an index 0, and inside a symbol followed at once by a configuration write. Each pass ends with a RESTART during traffic, and a new CFG_START is applied ahead of the last RESTART, which leads into the start case.
@@ -117,6 +137,10 @@ All runs together must stay under 40 seconds of Verilator time, because gate-lev
      - base, registers only
      - resets, every register, the tone map window, IDLE, BUSY, an INCR4 burst, wrong sizes, unaligned and unmapped addresses, writes to read-only registers and to the SNR map. Then twelve tone-map writes with the map handshake settled, and twelve fabric resets, each followed by a tone-map write whose address phase is in the first hclk cycle after hresetn rises.
      - ID, reset values, every RW field, STATUS before and after bring-up, a write and a read in back-to-back transfers, a zero-wait OKAY for IDLE and BUSY, ERROR with nothing changed, and COMMAND reading 0. Each write after a fabric reset ends with OKAY, reads back, and takes at most 5 wait states more than the slowest settled write.
+   * - test=ahb,slot_release
+     - base, registers only, then start
+     - test=ahb as above, then both resets and symbols of the first three carriers in slot 0 with the timer unlocked, some of them ended by a carrier of index 1919 that the discard rule drops. Tone-map writes to slot 0 word 0 follow index 0, the end of a symbol, 5,000 idle cycles, and the hold of the next index 0 by a RESTART, and one follows the symbol after that restart.
+     - the write after index 0 ends with ERROR and changes nothing while SLOT_VALID is set. Every other write completes with OKAY, with SLOT_VALID clear, reads back, and is used by the next symbol: zero words after a write that unloads carriers 0 to 3, and the model's words once the loaded value is back.
 
 The bound on the first tone-map write after a fabric reset follows from the crossings section of the top chapter. The address phase is sampled at the first hclk edge after hresetn rises. The fabric reset synchronizer releases at the second edge, the map sender holds req low for the next four, and req can rise at the seventh. A settled write raises req at the edge after its address phase, so the first write may take 5 more wait states, and a sender that waits one cycle longer takes 6. The run takes its reference from its own settled writes rather than from the wait-state table, because the phase of clk at the crossing decides which of the table's two counts a write takes.
 
@@ -157,6 +181,8 @@ Coverage of the interface chapter
      - test=ahb, test=fabric_reset
    * - STATUS bits, snapshot fields reading 0 in core reset
      - test=core_reset, test=config, test=zero_crossing, test=tone_map, test=ahb
+   * - a snapshot read cut by a core reset completes with the fields at 0, with hclk stopped or slow
+     - test=snapshot_reset
    * - copy after APPLY, configuration writes held while APPLY_PENDING is set
      - test=config, test=core_reset (APPLY still waiting for its handshake after hresetn)
    * - CFG_TRACK from the first index 0 after the copy
@@ -170,7 +196,9 @@ Coverage of the interface chapter
    * - map accesses by handshake with wait states, datapath first
      - every tone-map access while traffic runs
    * - tone-map write to the active slot ends with ERROR and changes nothing
-     - test=tone_map
+     - test=tone_map, test=slot_release
+   * - SLOT_VALID cleared at index 1919 and when a restart holds an index 0, and a write to the slot then used from the next index 0
+     - test=slot_release
    * - map access in core reset ends with ERROR, an access in flight ends with ERROR unless the core had executed it, and leaves the word old or new
      - test=core_reset
    * - restart at the next index 0 offered, start values, RESTART_PENDING

@@ -302,6 +302,42 @@ def case_rotated(root):
     return case
 
 
+ACQUISITION_AMPLITUDE = 300
+ACQUISITION_NOISE = 6
+ACQUISITION_TRAINING = 5
+
+
+def case_acquisition(root):
+    case = Case("acquisition", 30)
+    rotation = 1j * np.eye(2) * ACQUISITION_AMPLITUDE
+    swap = np.array([[0, 1], [1, 0]], dtype=complex) * ACQUISITION_AMPLITUDE
+    channels = [rotation if g % 2 == 0 else swap for g in range(CARRIERS // 4)]
+    loading = uniform_loading(2)
+    signal = ACQUISITION_AMPLITUDE ** 2 * constellation_energy(2)
+    snr = 10 * math.log10(signal / (2 * ACQUISITION_NOISE ** 2))
+    case.reset()
+    case.tone(0, loading)
+    case.apply(track=track_register(mu_h=0, mu_n=0, train=1))
+    for _ in range(ACQUISITION_TRAINING):
+        carriers, _, _ = case.transmit(channels, loading, (snr, snr), range(CARRIERS), train=True)
+        case.symbol(0, carriers)
+
+    case.apply(track=track_register(mu_h=2, mu_n=0, train=0))
+    mark = len(case.model.decisions)
+    line = len(case.bits)
+    carriers, sent, bits = case.transmit(channels, loading, (snr, snr), range(CARRIERS))
+    case.symbol(0, carriers, bits)
+    errors = case.decision_errors(sent, mark)
+    case.check_signs(line)
+    if errors:
+        raise SystemExit(f"acquisition: {errors} decision errors after training")
+    case.notes.append(f"QPSK on j {ACQUISITION_AMPLITUDE} I (even groups) and swapped streams (odd groups), "
+                      f"noise {ACQUISITION_NOISE} LSB per real dimension ({snr:.1f} dB), "
+                      f"{ACQUISITION_TRAINING} training symbols at MU_H = MU_N = 0, then one data symbol at MU_H = 2")
+    case.notes.append(f"carriers with a decision error in the data symbol: {errors}")
+    return case
+
+
 def case_noise_per_chain(root):
     case = Case("noise_per_chain", 15)
     gain = 32
@@ -493,8 +529,100 @@ def case_ceiling(root):
     return case
 
 
-CASES = [case_base, case_workload, case_qam4096, case_rotated, case_noise_per_chain, case_cut, case_apply,
-         case_start, case_tone_write, case_range, case_ceiling]
+LIMIT_CARRIERS = 32
+LIMIT_RAMP = 6
+LIMIT_DATA = 6
+LIMIT_NOISE = 300.0
+LIMIT_VALUE = (-16384, -16384)
+
+
+def case_channel_limit(root):
+    case = Case("channel_limit", 25)
+    start = identity(32)
+    target = np.array([[700, 0], [-1150 - 1150j, 700]], dtype=complex)
+    loading = uniform_loading(2)
+
+    # H[1][0] moves past the format's limit of 1,024 LSB, so the tracker stores it as sat(v, 15) in both parts
+    case.apply(track=track_register(mu_h=0, mu_n=0))
+    case.reset()
+    case.tone(0, loading, words=range(LIMIT_CARRIERS // 8))
+    held = 0
+    for number in range(LIMIT_RAMP + LIMIT_DATA):
+        data = number >= LIMIT_RAMP
+        if number == LIMIT_RAMP:
+            case.apply(track=track_register())
+        channel = start + min(1.0, (number + 1) / LIMIT_RAMP) * (target - start)
+        carriers = []
+        for index in range(LIMIT_CARRIERS):
+            points = modulate(random_bits(case.rng, loading[index]))
+            samples = receive(case.rng, channel, points, [LIMIT_NOISE, LIMIT_NOISE])
+            carriers.append((index, pack_samples(samples)))
+        mark = len(case.model.group_log)
+        case.symbol(0, carriers)
+        if data:
+            held += sum(1 for entry in case.model.group_log[mark:]
+                        if tuple(entry["stored"].channel[1][0]) == LIMIT_VALUE)
+    groups = LIMIT_DATA * LIMIT_CARRIERS // 4
+    if held < groups // 2:
+        raise SystemExit(f"channel_limit: only {held} of {groups} data groups read H[1][0] = {LIMIT_VALUE}")
+    case.notes.append(f"H[1][0] from 0 to -1150 - j1150 LSB over {LIMIT_RAMP} symbols at MU_H = MU_N = 0, then "
+                      f"{LIMIT_DATA} data symbols at the reset CFG_TRACK, {LIMIT_CARRIERS} carriers each")
+    case.notes.append(f"data groups detected with H[1][0] = {LIMIT_VALUE}: {held} of {groups}")
+    return case
+
+
+PARTIAL_PATTERN = (2, 4, 3, 4)
+PARTIAL_ROUNDS = 4
+
+
+def case_partial_groups(root):
+    case = Case("partial_groups", 26)
+    channels = [perturbed(case.rng, 32, 0.05)]
+    loading = uniform_loading(6)
+    case.apply(track=track_register(mu_h=0, mu_n=0))
+    case.reset()
+    case.tone(0, loading, words=[0])
+
+    # every full-group carrier decides differently from the partial groups before it in its round, so a step
+    # that took a partial group's decision would change the stored group
+    for _ in range(PARTIAL_ROUNDS):
+        partial = []
+        for count in PARTIAL_PATTERN:
+            first = len(case.model.decisions)
+            carriers, _, _ = case.transmit(channels, loading, (30, 30), range(count))
+            case.symbol(0, carriers)
+            points = [hard for _, hard in case.model.decisions[first:]]
+            if count < 4:
+                partial.extend(points)
+            elif any(point in partial for point in points):
+                raise SystemExit("partial_groups: a full group has a decision of a partial group before it")
+    carriers, _, _ = case.transmit(channels, loading, (30, 30), range(4))
+    case.symbol(0, carriers)
+    case.notes.append(f"symbols of index 0 to 1, 0 to 3, 0 to 2 and 0 to 3, {PARTIAL_ROUNDS} times, then one of "
+                      "index 0 to 3, all on lane 0 group 0 at MU_H = MU_N = 0")
+    return case
+
+
+LATENCY_SYMBOLS = 32
+LATENCY_CARRIERS = 32
+
+
+def case_latency(root):
+    case = Case("latency", 27)
+    channels = [perturbed(case.rng, 32, 0.03) for _ in range(LATENCY_CARRIERS // 4)]
+    loading = uniform_loading(4)
+    case.reset()
+    case.tone(0, loading, words=range(LATENCY_CARRIERS // 8))
+    for _ in range(LATENCY_SYMBOLS):
+        carriers, _, _ = case.transmit(channels, loading, (30, 30), range(LATENCY_CARRIERS))
+        case.symbol(0, carriers)
+    case.notes.append(f"{LATENCY_SYMBOLS} symbols of {LATENCY_CARRIERS} carriers, 4 bits per stream, 30 dB")
+    return case
+
+
+CASES = [case_base, case_workload, case_qam4096, case_rotated, case_acquisition, case_noise_per_chain, case_cut,
+         case_apply, case_start, case_tone_write, case_range, case_ceiling,
+         case_channel_limit, case_partial_groups, case_latency]
 
 
 def main():

@@ -50,12 +50,19 @@ module seward_eq_tb;
         forever #(clk_period / 2.0) clk = ~clk;
     end
 
-    // hclk is 0.065% slower than 50 MHz so that its edges walk through every phase of clk
+    // hclk is 0.065% slower than 50 MHz so that its edges walk through every phase of clk, and a stopped
+    // hclk rests low
+    bit hclk_stopped;
+
     initial begin
         hclk_period = 20.013;
         hclk = 1'b0;
         #3.7;
-        forever #(hclk_period / 2.0) hclk = ~hclk;
+        forever begin
+            #(hclk_period / 2.0);
+            if (hclk || !hclk_stopped)
+                hclk = ~hclk;
+        end
     end
 
     // design
@@ -1135,6 +1142,25 @@ module seward_eq_tb;
         check_snr(0);
     endtask
 
+    // every group of a full symbol trained from the identity start, then decided
+    task automatic test_acquisition();
+        int checked_before;
+        int wrong_before;
+        watchdog_limit = 40000;
+        bring_up("acquisition");
+        if (case_symbols < 2 || !case_track[0][8] || case_track[case_symbols - 1][8])
+            fail("case acquisition must start with training symbols and end with a data symbol");
+        checked_before = bits_checked;
+        wrong_before = bit_errors;
+        play_case(0, case_symbols);
+        wait_drain();
+        if (bits_checked - checked_before < 4 * CARRIERS)
+            fail($sformatf("case acquisition masks %0d bits, fewer than QPSK on every carrier",
+                           bits_checked - checked_before));
+        $display("acquisition: %0d decisions checked after training, %0d wrong", bits_checked - checked_before,
+                 bit_errors - wrong_before);
+    endtask
+
     task automatic test_noise();
         watchdog_limit = 30000;
         bring_up("noise_per_chain");
@@ -1307,6 +1333,89 @@ module seward_eq_tb;
         check_discards("after the core resets");
     endtask
 
+    // an APPLY and a STATUS read behind it, cut by a one-clk-cycle core reset while hclk is stopped or slow.
+    // The APPLY is still held, so the core copies it again within a few cycles of the release.
+    task automatic snapshot_trial(input int edges, input bit stop, input int delay, input string what,
+                                  inout int zeroed);
+        string when;
+        logic [31:0] status;
+        longint start;
+
+        // a three-carrier symbol sets SLOT_VALID, so a snapshot taken before the reset reads 0x2 in bits 4 to 7
+        push_probe(0, 1'b1);
+        wait_drain();
+
+        requests[0] = request(1'b1, ADDR_COMMAND, 32'h1);
+        requests[1] = request(1'b0, ADDR_STATUS, '0);
+        while (ahb_busy)
+            @(posedge hclk);
+        ahb_busy = 1'b1;
+        ahb_count = 2;
+        ahb_done = 1'b0;
+        ahb_start = 1'b1;
+        wait (ahb_active && data_slot == 1);
+        repeat (edges)
+            @(posedge hclk);
+        hclk_stopped = stop;
+        wait_cycles(delay);
+        assert_core_reset();
+        wait_cycles(1);
+        release_core_reset();
+        wait_cycles(200);
+        hclk_stopped = 1'b0;
+
+        when = $sformatf("%s, core reset %0d hclk edges and %0d clk cycles after the STATUS address phase", what,
+                         edges, delay);
+        start = cycle;
+        while (!ahb_done && cycle - start < 4000)
+            @(posedge clk);
+        if (!ahb_done) begin
+            fail({when, ": the read never completed"});
+
+            // a fabric reset frees the bus, and the registers are written again
+            assert_fabric_reset();
+            wait (ahb_done);
+            @(posedge hclk);
+            hresetn <= 1'b1;
+            ahb_busy = 1'b0;
+            wait_hclk(4);
+            write_config();
+            apply(what);
+        end else begin
+            ahb_busy = 1'b0;
+            status = result_data[1];
+            if (result_error[0] || result_aborted[0])
+                fail({when, ": APPLY ended with ERROR"});
+            if (result_error[1] || result_aborted[1])
+                fail({when, ": STATUS ended with ERROR"});
+            else if ((status[STATUS_CORE_RESET] && status[7:4] != 4'd0) || (status[7:4] != 4'd0 && status[7:4] != 4'd2))
+                fail($sformatf("%s: STATUS reads %08h", when, status));
+            zeroed += int'(status[7:4] == 4'd0);
+        end
+        wait_status(STATUS_APPLY_PENDING, 1'b0, 4000, what);
+        wait_status(STATUS_RUNNING, 1'b1, 4000, what);
+        read_status(status);
+        if (status[7:4] != 4'd0)
+            fail($sformatf("%s: STATUS reads %08h after the core reset, expected no slot", what, status));
+    endtask
+
+    task automatic test_snapshot_reset();
+        int delays[4];
+        int zeroed;
+        watchdog_limit = 60000;
+        bring_up("start");
+        zeroed = 0;
+        for (int edges = 1; edges <= 4; edges++)
+            snapshot_trial(edges, 1'b1, 20, "hclk stopped", zeroed);
+        hclk_period = 100.0;
+        delays = '{1, 3, 5, 20};
+        foreach (delays[trial])
+            snapshot_trial(1, 1'b0, delays[trial], "hclk at 10 MHz", zeroed);
+        hclk_period = 20.013;
+        $display("STATUS read cut by a core reset: snapshot fields 0 in %0d of 8 trials", zeroed);
+        check_discards("snapshot_reset");
+    endtask
+
     task automatic check_fabric_reset_values(input string what);
         logic [31:0] status;
         expect_read(ADDR_CFG_TRACK, 32'h0000_0022, 32'h0000_0177, {"CFG_TRACK after fabric reset ", what});
@@ -1475,6 +1584,92 @@ module seward_eq_tb;
         end
         wait_drain();
         check_snr(0);
+    endtask
+
+    // tone-map write to slot 0 word 0 with the timer unlocked, so every symbol is in slot 0
+    task automatic slot_write(input logic [31:0] value, input bit refused, input string what);
+        logic [31:0] status;
+        logic [31:0] previous;
+        bit error;
+        read_ok(tone_address(0, 0, 0), previous);
+        read_status(status);
+        bus_write(tone_address(0, 0, 0), value, error);
+        if (error != refused)
+            fail($sformatf("%s: tone-map write to slot 0 with STATUS %08h ended with %s", what, status,
+                           error ? "ERROR" : "OKAY"));
+        if (status[STATUS_SLOT_VALID] != refused || status[7:6] != 2'd0)
+            fail($sformatf("%s: STATUS reads %08h", what, status));
+        expect_read(tone_address(0, 0, 0), refused ? previous : value, 32'hFFFF_FFFF, what);
+    endtask
+
+    // an unloaded carrier gives a word of zeros
+    function automatic bit unloaded_words();
+        if (unchecked_words.size() != 3)
+            return 1'b0;
+        foreach (unchecked_words[line])
+            if (unchecked_words[line] != 144'h0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // three carriers that read the word, checked against the model while carriers 0 to 3 are loaded
+    task automatic slot_symbol(input bit loaded, input bit last);
+        unchecked_words.delete();
+        push_probe(0, loaded);
+        if (last)
+            push_junk(CARRIERS - 1, 1);
+        wait_drain();
+        if (!loaded && !unloaded_words())
+            fail("the symbol after a tone-map write that unloads carrier 0 did not use it");
+    endtask
+
+    // Each symbol is the first three carriers of the case, ended where the test needs it by a carrier of
+    // index 1919, which the discard rule drops.
+    task automatic test_slot_release();
+        logic [31:0] loaded;
+        int zeros;
+        watchdog_limit = 30000;
+        bring_up("start");
+        read_ok(tone_address(0, 0, 0), loaded);
+        if (loaded[3:0] == 4'd0 || loaded[7:4] == 4'd0)
+            fail("case start must load both streams of carrier 0");
+
+        // refused while the symbol is in progress, written once its index 1919 is taken
+        slot_symbol(1'b1, 1'b0);
+        slot_write(32'h0, 1'b1, "after index 0");
+        push_junk(CARRIERS - 1, 1);
+        wait_drain();
+        slot_write(32'h0, 1'b0, "between symbols");
+        slot_symbol(1'b0, 1'b1);
+
+        // after 5,000 idle cycles
+        wait_cycles(5000);
+        slot_write(loaded, 1'b0, "after 5000 idle cycles");
+        slot_symbol(1'b1, 1'b0);
+
+        // a restart that holds the next index 0 frees the slot while it initializes the lane maps
+        write_ok(ADDR_COMMAND, 32'h2);
+        wait_hclk(16);
+        zeros = zero_count;
+        unchecked_words.delete();
+        push_probe(0, 1'b0);
+        while (!fft_offered)
+            @(posedge clk);
+        wait_cycles(100);
+        slot_write(32'h0, 1'b0, "while a restart holds the index 0");
+        if (zero_count != zeros)
+            fail("the index 0 was taken before the write, so the write did not meet the restart");
+        wait_drain();
+        if (!unloaded_words())
+            fail("the index 0 held by the restart did not use the tone-map word written meanwhile");
+        wait_status(STATUS_RESTART_PENDING, 1'b0, 3000, "RESTART");
+
+        // after the restart and one more symbol
+        push_junk(CARRIERS - 1, 1);
+        wait_drain();
+        slot_write(loaded, 1'b0, "after a restart and one more symbol");
+        slot_symbol(1'b1, 1'b1);
+        check_discards("slot_release");
     endtask
 
     // apply the case's first setting during its last symbol, then restart the maps before the next index 0
@@ -2277,6 +2472,67 @@ module seward_eq_tb;
         check_discards("resets_both");
     endtask
 
+    // channel values learned past the format's limit, then detected with H[1][0] stored as (-16384, -16384)
+    task automatic test_channel_limit();
+        watchdog_limit = 20000;
+        bring_up("channel_limit");
+        if (case_track[0][2:0] != 3'd0 || case_track[case_symbols - 1] != 32'h0000_0022)
+            fail("case channel_limit must learn at MU_H = 0 and end at the reset CFG_TRACK");
+        play_case(0, case_symbols);
+        wait_drain();
+
+        // the last groups report their SNR entries well after their words
+        wait_cycles(400);
+        check_snr(0);
+        check_discards("channel_limit");
+    endtask
+
+    // partial and full groups of lane 0 back to back, started at four phases of the lane
+    task automatic test_partial_groups();
+        int rounds;
+        watchdog_limit = 30000;
+        bring_up("partial_groups");
+        rounds = (case_symbols - 1) / 4;
+        if (rounds == 0 || case_symbols != 4 * rounds + 1 || events_between(0, case_symbols - 1))
+            fail("case partial_groups must have rounds of four symbols and one more symbol, with no event between");
+
+        // each round waits out the last map write and starts eight cycles later on a 256-cycle grid
+        for (int round = 0; round < rounds; round++) begin
+            wait_drain();
+            fft_hold_until = ((cycle + 200) / 256 + 1) * 256 + 8 * round;
+            push_symbols(4 * round, 4);
+        end
+        wait_drain();
+        push_symbols(4 * rounds, 1);
+        wait_drain();
+        wait_cycles(400);
+        check_snr(0);
+    endtask
+
+    // symbols of two groups per lane with all map writes done, each a cycle later on a 256-cycle grid
+    task automatic test_latency();
+        int longest;
+        watchdog_limit = 30000;
+        bring_up("latency");
+        if (events_between(0, case_symbols - 1))
+            fail("case latency must have no event between its symbols");
+        longest = 0;
+        for (int symbol = 0; symbol < case_symbols; symbol++) begin
+            wait_drain();
+            fft_hold_until = ((cycle + 200) / 256 + 1) * 256 + symbol;
+            worst_latency = 0;
+            push_symbols(symbol, 1);
+            wait_drain();
+            if (worst_latency > 44)
+                fail($sformatf("symbol %0d, offered %0d cycles into the grid: a carrier took %0d cycles to its word",
+                               symbol, symbol, worst_latency));
+            longest = worst_latency > longest ? worst_latency : longest;
+        end
+        $display("latency: %0d symbols, longest %0d cycles from acceptance to word", case_symbols, longest);
+        wait_cycles(400);
+        check_snr(0);
+    endtask
+
     initial begin
         rst_n = 1'b1;
         hresetn <= 1'b1;
@@ -2380,6 +2636,12 @@ module seward_eq_tb;
             "ahb":           return 12;
             "conflicts":     return 13;
             "resets_both":   return 14;
+            "acquisition":   return 15;
+            "channel_limit": return 16;
+            "partial_groups": return 17;
+            "latency":       return 18;
+            "snapshot_reset": return 31;
+            "slot_release":  return 32;
             default:         return 0;
         endcase
     endfunction
@@ -2427,5 +2689,11 @@ module seward_eq_tb;
     initial begin wait (test_number == 12); test_ahb();                 end_run(); end
     initial begin wait (test_number == 13); test_conflicts();           end_run(); end
     initial begin wait (test_number == 14); test_resets_both();         end_run(); end
+    initial begin wait (test_number == 15); test_acquisition();         end_run(); end
+    initial begin wait (test_number == 16); test_channel_limit();       end_run(); end
+    initial begin wait (test_number == 17); test_partial_groups();      end_run(); end
+    initial begin wait (test_number == 18); test_latency();             end_run(); end
+    initial begin wait (test_number == 31); test_snapshot_reset();      end_run(); end
+    initial begin wait (test_number == 32); test_slot_release();        end_run(); end
 
 endmodule
