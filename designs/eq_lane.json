@@ -60,12 +60,12 @@
       "+test=workload",
       "+test=stalls",
       "+test=qam4096",
-      "+test=training",
-      "+test=noise",
-      "+test=discontinuity",
+      "+test=training,acquisition",
+      "+test=noise,channel_limit",
+      "+test=discontinuity,partial_groups",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=tone_map",
+      "+test=tone_map,latency",
       "+test=config",
       "+test=zero_crossing",
       "+test=ahb"
