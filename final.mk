@@ -1,5 +1,6 @@
 # final database, netlist and parasitics, then the GDS
-FINAL_SOURCE ?= 5_4_eco_skew
+# the lane's memory tie cells get a stage of their own after the skew stage (flow/lib/eco_ties.tcl)
+FINAL_SOURCE ?= $(if $(filter eq_lane,$(LEVEL)),5_5_eco_ties,5_4_eco_skew)
 export FINAL_SOURCE
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds

@@ -1,6 +1,6 @@
 TRUNK_NDR := build/longlife/trunk_ndr.tcl
 
-.PHONY: cts global-route route eco eco-size eco-skew
+.PHONY: cts global-route route eco eco-size eco-skew eco-ties
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
@@ -8,6 +8,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 eco-size: $(BUILD)/5_3_eco_size.odb
 eco-skew: $(BUILD)/5_4_eco_skew.odb
+eco-ties: $(BUILD)/5_5_eco_ties.odb
 
 # the trunk rule is written together with the long-life file
 $(TRUNK_NDR): $(LONGLIFE) ;
@@ -62,5 +63,14 @@ $(BUILD)/5_4_eco_skew.odb: $(BUILD)/stamps/eco_skew.sha
 
 $(BUILD)/stamps/eco_skew.sha: $(BUILD)/5_3_eco_size.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco_skew.tcl \
 		flow/lib/sizing.tcl flow/lib/droute.tcl flow/lib/diodes.tcl flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) \
+		$(VIEWS_FOR_LEVEL) FORCE
+	$(hash_inputs)
+
+# tie cells of the memories' pins beside their pins, on the routed database
+$(BUILD)/5_5_eco_ties.odb: $(BUILD)/stamps/eco_ties.sha
+	$(call run_stage,$(OPENROAD) flow/lib/eco_ties.tcl,5_5_eco_ties)
+
+$(BUILD)/stamps/eco_ties.sha: $(BUILD)/5_4_eco_skew.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/eco_ties.tcl \
+		flow/lib/sizing.tcl flow/lib/droute.tcl flow/lib/diodes.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) \
 		$(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
