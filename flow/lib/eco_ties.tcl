@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     }
     set macro_box [[$pin getInst] getBBox]
     set clearance [expr {round($tie_clearance * $micron)}]
-    if {[$pin_box xCenter] > [$macro_box xCenter]} {
+    if {2 * [$pin_box xCenter] > [$macro_box xMin] + [$macro_box xMax]} {
         set x [expr {[$macro_box xMax] + $clearance}]
     } else {
         set x [expr {[$macro_box xMin] - $clearance - [[$inst getMaster] getWidth]}]
