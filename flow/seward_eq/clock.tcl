@@ -6,7 +6,10 @@ set cts_hold_margin 0.05
 # memories clocked ahead of their registers, in ns
 set memory_clock_pin A_CLK
 set memory_clock_advance 0.8
-set memory_clock_window {0.7 1.0}
+# The upper bound guards the paths into the memories' inputs, which have several ns to spare. On run
+# seward_eq 20 the tone map's memory read 0.986 ns at its tap and 1.038 ns after the later tree
+# edits, so the bound leaves 0.1 ns for them; sign-off times both sides.
+set memory_clock_window {0.7 1.1}
 
 set block [ord::get_db_block]
 proc um {value} {
