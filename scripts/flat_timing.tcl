@@ -152,7 +152,12 @@ proc apply_lane_exceptions {sdc lanes} {
                     lappend cells($side) {*}$found
                 }
             }
-            {*}$command $kind -from $cells(from) -to $cells(to)
+            # OpenSTA list-parses the text of the command that calls an exception, which {*} breaks
+            if {$command eq "set_false_path"} {
+                set_false_path $kind -from $cells(from) -to $cells(to)
+            } else {
+                set_multicycle_path [lindex $command 1] $kind -from $cells(from) -to $cells(to)
+            }
         }
         incr applied
     }

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -54,6 +55,20 @@ def main():
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if patched.returncode != 0:
         fail(f"icarus.patch no longer applies to the RTL:\n{patched.stdout}")
+
+    # Concurrent assertions that the patch leaves with |-> (the multicycle checks, which use
+    # $stable and $past) are taken out of the copies; the bench evaluates them, and none of
+    # them drives a signal.
+    removed = 0
+    for copy in copies:
+        text = copy.read_text()
+        kept = re.sub(r"assert property \((?:(?!;).)*?\|->(?:(?!;).)*?else \$error\((?:(?!;).)*?\);",
+                      lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
+        removed += text.count("|->") - kept.count("|->")
+        copy.write_text(kept)
+    if any("|->" in copy.read_text() for copy in copies):
+        fail("an assertion with |-> is left that neither the patch nor its removal covers")
+    print(f"assertions with |-> taken out of the copies: {removed}")
 
     # build
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
