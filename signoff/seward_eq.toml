@@ -73,6 +73,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain stitching are added after synthesis, and scan_en low keeps every flop on its functional input"
 
+# the func SDC cuts the scan inputs' setup paths, so they count as asynchronous there
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is held low, so each lane's scan input reaches only scan multiplexers held on their functional inputs; the tester drives scan_in only in shift mode, which times it with the shift budget"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["zc_in"]
