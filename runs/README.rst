@@ -656,9 +656,63 @@ Each run that decided something has a record in this folder. Timing figures are 
      - 182 (global route)
      - 0 markers; 0 antenna nets; sign-off electrical fails on 1 memory output pin (66.33 fF against 64)
      - 1,363,941
+   * - eq_lane 32, mended lane RTL (commit e1c9339), clock tree
+     - "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)"
+     - clock tree
+     - -0.325
+     - -4.80
+     - +0.049
+     - not run
+     - not run
+     - not measured
+   * - eq_lane 32, global route
+     - "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)"
+     - global route (repair skipped at the overflow)
+     - -1.103
+     - -116.9
+     - +0.014
+     - 534
+     - not run
+     - not measured
+   * - eq_lane 32, routed, repair, sizing and skew stages
+     - "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)"
+     - skew on the routed database
+     - -0.603 before and -0.183 after the repair (flow); -0.543 on sign-off's parasitics after the skew stage
+     - -9.25 before the repair (flow)
+     - not measured
+     - 534 (global route)
+     - 0 markers after routing; 5 Metal5 shorts between tie nets after the skew stage
+     - 1,366,147
+   * - eq_lane 32, tie stage, final (whole sign-off run)
+     - "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)"
+     - tie cells beside their memory pins, final
+     - -0.192 (flow, unscaled extraction); sign-off -0.463 (52 endpoints)
+     - -1.17 (flow); sign-off -7.22
+     - +0.161 slow, -0.005 fast (flow); sign-off +0.064
+     - 534 (global route)
+     - 0 markers; 0 antenna nets; sign-off DRC and LVS pass, electrical fails (3 transition pins)
+     - 1,366,163
+   * - eq_lane, tie cells fenced with their memories' pin registers (trial, not committed)
+     - "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)"
+     - global route (repair skipped at the overflow)
+     - -1.227
+     - -136.9
+     - not measured
+     - 256
+     - not run
+     - not measured
+   * - seward_eq 20, on the views of eq_lane 32 before its tie stage, final
+     - "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)"
+     - final
+     - +0.239 (flow); sign-off +0.128
+     - 0
+     - +0.112 slow, +0.045 fast (flow); sign-off +0.066
+     - not recorded
+     - 0 markers; 0 antenna nets
+     - 559,982
 
-signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 28 and seward_eq 19.
+signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 32 and seward_eq 20.
 
-Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates), "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11), "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause), "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)" (the sizing stage, runs eq_lane 24 and seward_eq 13 to 15, and the scan ports of lanes 2 and 3 moved to the east edge) "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)" (repeaters and diodes in the sizing stage, runs eq_lane 25 and seward_eq 16, and the multiplier's path against the multiplier synthesized alone) "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)" (the skew stage, sign-off's capacitance scaling, runs eq_lane 26 and 27, and the top's runs 17 and 18 that did not finish) "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)" (wire loads on the skew stage's new nets, the memory clock tap inside its window, runs eq_lane 28 and seward_eq 19, and the failing lane paths by launch) and "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)" (u_inverter's registered selects, the multicycle and false paths into the multiplier operands with their assertions, and runs eq_lane 29 to 31).
+Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates), "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11), "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause), "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)" (the sizing stage, runs eq_lane 24 and seward_eq 13 to 15, and the scan ports of lanes 2 and 3 moved to the east edge) "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)" (repeaters and diodes in the sizing stage, runs eq_lane 25 and seward_eq 16, and the multiplier's path against the multiplier synthesized alone) "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)" (the skew stage, sign-off's capacitance scaling, runs eq_lane 26 and 27, and the top's runs 17 and 18 that did not finish) "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)" (wire loads on the skew stage's new nets, the memory clock tap inside its window, runs eq_lane 28 and seward_eq 19, and the failing lane paths by launch) "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)" (u_inverter's registered selects, the multicycle and false paths into the multiplier operands with their assertions, and runs eq_lane 29 to 31) and "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)" (the seven mends and their tests, the tie stage, the global-route band, and both levels' whole sign-off runs).
 
 The layout picture eq_lane_place.png shows run eq_lane 31 placed (made with flow/lib/picture.py from its 3_place database), and seward_eq_place.png run seward_eq 8 placed. eq_lane_route.png shows the routed lane of run eq_lane 31 after its skew stage (final database), and seward_eq_route.png the routed top of run seward_eq 19 after its skew stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
