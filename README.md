@@ -93,7 +93,7 @@ Run eq_lane 32 is the lane flow at 8 threads from synthesis (the tie stage at 6 
 make ci
 ```
 
-It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 684e361, in a fresh clone with an empty HOME, passed in about 10 minutes ("ci: 8 passed, 0 failed", top mutants 26 of 30 and control 16 of 20); the commit after it changes this line only. Stages whose inputs have not changed are not rerun.
+It runs the sign-off command on the RTL and the testbench (lock, design, bench and mutants at the top), the lane through synthesis, floorplan and global placement with the floorplan checks, and the early constraint checks at both levels. CI also runs coverage at the top and prints the count of its steps that passed and failed. A dry run of `.ci/run` on commit 1b28009, in a fresh clone with an empty HOME, passed in about 11 minutes ("ci: 8 passed, 0 failed", top mutants 26 of 30 and control 16 of 20); the commit after it changes this line only. Stages whose inputs have not changed are not rerun.
 
 The flow builds each level in stages under `build/`, which should be a link to a folder outside the checkout: `make LEVEL=eq_lane place`, then `cts`, `global-route`, `route`, `eco` (repair on the routed database), `eco-size` (driver sizing and repeaters on the repaired database's extracted loads, setup repair by sizing, hold repair, and diodes at the gates of nets that still break the antenna rule), `eco-skew` (on sign-off's parasitics: clock buffers on registers that capture failing paths, setup sizing, electrical rounds with memory pins and clock nets, hold repair), `eco-ties` (the lane only: tie cells of the memories' pins set beside their pins and their nets routed again), `final` (database, netlists, extracted SPEF and reports) and `gds`, and the same for `LEVEL=seward_eq`, which first writes the lane's views from the lane's final database, one corner a session. Own checks: `make check-floorplan`, `make scan-flush NETLIST=...` (every scan chain of a gate netlist shifted in Verilator), `make xprop` (the RTL through reset in Icarus, no unknown control output), `make check-longlife` (the long-life set-up in force in each mode and corner), `make clock-report` (insertion delay and skew of each level's registers), `make flat-timing` (the top with its four lanes in OpenSTA, both modes and both corners), `make band-drc LEVEL=seward_eq` (the kit's DRC deck on the top's own layout with the lanes left empty, after `make band-gds`), `scripts/trunk_report.py` (trunk nets on Metal4 and Metal5 at twice the width and spacing) and `scripts/die_outline.py` (the lane and die outline that the routed lane's cell area gives at 52%). `make signoff` rebuilds both levels to GDS, runs `signoff run` at both levels and the own checks, and writes build/signoff/summary.txt.
 
