@@ -4,7 +4,7 @@ CI_STEPS := $(CI_OUT)/steps
 CI_SIGNOFF_CORES ?= 6
 CI_TOP_CHECKS := lock,design,bench,coverage,mutants
 CI_LANE_CHECKS := lock,design
-CI_STEP_NAMES := model top-function lane-function lane-flow lane-early lane-views top-synth top-early
+CI_STEP_NAMES := model antenna-case top-function lane-function lane-flow lane-early lane-views top-synth top-early
 
 .PHONY: ci ci-function ci-physical
 
@@ -31,6 +31,7 @@ ci:
 
 ci-function:
 	$(call ci_step,model,python3 -m model.test_datapath)
+	$(call ci_step,antenna-case,$(MAKE) check-antenna-case)
 	$(call ci_step,top-function,signoff run signoff/seward_eq.toml --only $(CI_TOP_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/seward_eq)
 	$(call ci_step,lane-function,signoff run signoff/eq_lane.toml --only $(CI_LANE_CHECKS) --out $(CI_OUT)/eq_lane)
 

@@ -25,7 +25,7 @@ $(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb flow/lib/common.tcl flow/lib/check
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route.sha
 	$(call run_stage,$(OPENROAD) flow/lib/global_route.tcl,5_1_grt)
 
-$(BUILD)/stamps/global_route.sha: $(BUILD)/4_cts.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/global_route.tcl \
+$(BUILD)/stamps/global_route.sha: $(BUILD)/4_cts.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/global_route.tcl flow/lib/diodes.tcl \
 		flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
 
@@ -42,7 +42,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sha
 	$(call run_stage,EXTRACT_SOURCE=5_route EXTRACT_OUT=5_2_eco_input $(OPENROAD) flow/lib/extract.tcl,5_2_eco_input)
 	$(call run_stage,$(OPENROAD) flow/lib/eco.tcl,5_eco)
 
-$(BUILD)/stamps/eco.sha: $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/droute.tcl \
+$(BUILD)/stamps/eco.sha: $(BUILD)/5_route.odb flow/lib/common.tcl flow/lib/checks.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/droute.tcl flow/lib/diodes.tcl \
 		flow/lib/estimates.tcl flow/$(LEVEL)/setup.tcl $(FLOW_SDC) $(LONGLIFE) $(VIEWS_FOR_LEVEL) FORCE
 	$(hash_inputs)
 

@@ -25,12 +25,15 @@ step.eq_lane-trunk = python3 scripts/trunk_report.py --odb $(LANE_FINAL).odb
 step.seward_eq-trunk = python3 scripts/trunk_report.py --odb $(TOP_FINAL).odb
 step.eq_lane-clock-report = $(MAKE) LEVEL=eq_lane clock-report
 step.seward_eq-clock-report = $(MAKE) LEVEL=seward_eq clock-report
+step.eq_lane-antenna = $(MAKE) LEVEL=eq_lane check-antenna
+step.seward_eq-antenna = $(MAKE) LEVEL=seward_eq check-antenna
 step.die-outline = python3 scripts/die_outline.py --cells build/eq_lane/reports/final_cells.txt
 
 SIGNOFF_BUILD := eq_lane-gds eq_lane-views seward_eq-gds
 SIGNOFF_RUNS := eq_lane-signoff seward_eq-signoff
 SIGNOFF_SCRIPTS := eq_lane-scan-flush seward_eq-scan-flush xprop flat-timing eq_lane-longlife seward_eq-longlife \
-	eq_lane-trunk seward_eq-trunk eq_lane-clock-report seward_eq-clock-report die-outline
+	eq_lane-trunk seward_eq-trunk eq_lane-clock-report seward_eq-clock-report die-outline \
+	eq_lane-antenna seward_eq-antenna
 signoff_status = $(foreach step,$(1),$(SIGNOFF_STEPS)/$(step).status)
 
 .PHONY: signoff signoff-summary

@@ -62,3 +62,28 @@ clock-report:
 		LEVEL=$(LEVEL) BUILD=build/$(LEVEL) THREADS=2 CORNER=$$corner CLOCK_SOURCE=$(CLOCK_SOURCE) FLOW_SDC=$(CLOCK_SDC) \
 		openroad -no_init -exit scripts/clock_report.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|license' || exit 1; \
 	done
+
+# The kit's antenna deck with each diode counted only from the metal that joins it: a copy edited
+# in the output folder, since the kit's deck counts a diode that only a higher metal joins. It
+# reads the whole layout, the memories' and lanes' gates and wires included.
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= build/$(LEVEL)/6_final.gds
+ANTENNA_TOP ?= $(LEVEL)
+ANTENNA_OUT ?= build/$(LEVEL)/antenna
+.PHONY: check-antenna check-antenna-case
+check-antenna:
+	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+		-rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1
+	python3 scripts/antenna_report.py --deck $(ANTENNA_OUT)/strict.drc $(ANTENNA_OUT)/antenna.lyrdb | tee $(ANTENNA_OUT)/summary.txt
+
+# the check on a layout made to break the rule, which it must fail with the case's ratio
+check-antenna-case:
+	mkdir -p build/antenna_case
+	$(PYTHON_EXE) tests/cases/antenna/make_case.py build/antenna_case/case.gds
+	! $(MAKE) --no-print-directory check-antenna ANTENNA_GDS=build/antenna_case/case.gds ANTENNA_TOP=antenna_case \
+		ANTENNA_OUT=build/antenna_case/run
+	grep -q "ratio 55388 at Metal2, over" build/antenna_case/run/summary.txt
+	@echo "antenna case: the check failed on the case, as it must"

@@ -3,6 +3,7 @@
 # and the rest of the routing stays as it was.
 source flow/lib/common.tcl
 source flow/lib/droute.tcl
+source flow/lib/diodes.tcl
 
 file mkdir $build/reports
 set ::clock_tree_built 1
@@ -93,6 +94,9 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+
+# diodes beside the gates that the repair put on the blocks' outputs
+block_diodes $build/reports/eco_block_diodes.txt
 
 # Cells that kept their type stay where they are; new and resized cells are legalized.
 set locked {}

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/diodes.tcl
 
 # Guides of a trunk net below Metal4 are allowed only where they reach one of its pins.
 proc check_trunk_guides {net report} {
@@ -82,6 +83,9 @@ foreach net [$block getNets] {
 if {[llength $trunk_nets] == 0} {
     flow_error "no net carries the trunk rule trunk_2w2s"
 }
+
+# diodes at the hardened blocks' edges, before the first global route
+legalize_new_cells [block_diodes $build/reports/grt_block_diodes.txt]
 
 # route
 set congestion_report $build/reports/grt_congestion.rpt

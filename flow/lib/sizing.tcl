@@ -277,6 +277,8 @@ proc placement_snapshot {} {
 proc eco_route {placed_before prefix wires_odb} {
     global build
     set block [ord::get_db_block]
+    # diodes beside the gates that the stage put on the blocks' outputs
+    block_diodes $build/reports/${prefix}_block_diodes.txt
     # Cells that kept their type and place stay; new and resized cells are legalized.
     set locked {}
     foreach inst [$block getInsts] {
