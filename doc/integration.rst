@@ -120,7 +120,7 @@ Clocks
 
 The uncertainties are what the block's timing sets aside for the jitter of the clocks at its pins. The long-life set-up limits clock transitions to 0.4 ns at the slow corner, and sign-off drives each clock pin from an sg13g2_buf_2, so the chip must deliver clk and hclk with transitions that fit that limit.
 
-Inside the block, clk feeds a root buffer 20 um below the pin. A trunk on Metal5 and Metal4 with the double-width rule trunk_2w2s runs from it to two branch buffers at the foot of the band (between lanes 0 and 1 and between lanes 2 and 3) and on to a drop buffer above each lane's clk pin, so that each lane receives the same trunk length. A second buffer, 40 um below the pin, drives the band's own tree. hclk drives only the band's tree. In each lane the clock runs from its clk pin along a chain of sg13g2_buf_16 to an H-tree of five levels and local trees below it. Each memory is clocked about 0.8 ns ahead of its registers.
+Inside the block, clk feeds a root buffer 20 um below the pin. A trunk on Metal5 and Metal4 with the double-width rule trunk_2w2s runs from it to two branch buffers at the foot of the band (between lanes 0 and 1 and between lanes 2 and 3) and on to a drop buffer above each lane's clk pin, so that each lane receives the same trunk length. A second buffer, 40 um below the pin, drives the band's own tree. hclk drives only the band's logic: a buffer under its pin feeds two chains of four sg13g2_buf_16, one to the root of the registers' tree and one to the root of the held configuration's clock gate's tree, each ending beside its root. In each lane the clock runs from its clk pin along a chain of sg13g2_buf_16 to an H-tree of five levels and local trees below it. Each memory is clocked about 0.8 ns ahead of its registers.
 
 Register clock arrival after the pin (extracted, ns):
 

@@ -99,8 +99,51 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg1
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# the hclk pin's wire to its tree's root broke the transition limit (0.84 ns)
-repeat_from_pin hclk sg13g2_buf_16 400.0
+# The hclk pin's wire to its trees. The tree builder gives the clock gate u_cdc.u_held_config_gate
+# a tree of its own, since it takes a clock gate for a macro, and puts a delay buffer ahead of the
+# registers' tree; the two roots stand about 900 um apart. One chain of repeaters towards their
+# middle left the gate's root clkbuf_0_hclk about 800 um from the last repeater, at 0.536 ns of
+# transition against the clock paths' limit of 0.4 ns (slow corner, run seward_eq 20's layout).
+# A buffer under the pin now feeds one chain to each load of the pin's net, each chain with the
+# same number of buffers, at most spacing um apart and the last beside its load, so that the
+# builder's balance between the trees stays.
+proc repeat_to_each_load {port buffer_cell spacing} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set net [[$block findBTerm $port] getNet]
+    lassign [port_center $port] x0 y0
+    set loads {}
+    set count 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [iterm_center $iterm] x1 y1
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($micron)}]
+        set count [expr {max($count, int(ceil($length / $spacing)))}]
+        lappend loads [list $iterm $x1 $y1 $length]
+    }
+    if {[llength $loads] == 0} {
+        flow_error "the $port pin drives no load"
+    }
+    set head [clock_buffer ${port}_repeat_0 $buffer_cell $x0 $y0 $net]
+    set index 1
+    foreach load $loads {
+        lassign $load iterm x1 y1 length
+        set input $head
+        for {set i 1} {$i <= $count} {incr i} {
+            set x [expr {round($x0 + ($x1 - $x0) * $i / double($count))}]
+            set y [expr {round($y0 + ($y1 - $y0) * $i / double($count))}]
+            set input [clock_buffer ${port}_repeat_$index $buffer_cell $x $y $input]
+            incr index
+        }
+        $iterm disconnect
+        $iterm connect $input
+        puts [format "%s: %.0f um to %s, %d buffers after the one under the pin" $port $length \
+            [[$iterm getInst] getName] $count]
+    }
+}
+repeat_to_each_load hclk sg13g2_buf_16 300.0
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
