@@ -231,7 +231,7 @@ The tree builder's leaves under a clock gate can hold registers far from their b
      - top
    * - clock pin to the tree's root
      - sg13g2_buf_16 at most 400 um apart, the first under the clk pin, the last at the core's centre
-     - clk: the trunk below; hclk: buffers at most 400 um apart
+     - clk: the trunk below; hclk: a buffer under the pin feeding one chain of sg13g2_buf_16 to each root of its trees (the registers' tree and the held configuration's clock gate's), all chains of the same length in buffers, at most 300 um apart, the last beside its root
    * - upper tree
      - H-tree of five levels, splitting the core in y, x, y, x and y into 32 regions of 372 x 327 um; one sg13g2_buf_16 at each branch's end and one midway on the first level's 654 um branches
      - root buffer 20 um under the clk pin, a branch buffer at the foot of the band midway between lanes 0 and 1 and between lanes 2 and 3, and a drop buffer above each lane's clk pin
@@ -249,6 +249,13 @@ The tree builder's leaves under a clock gate can hold registers far from their b
      - the same, for the three memories of the band
 
 The memories' clock pins leave the tree before it is built and are then hung on their chains, and the stage stops if a memory ends outside 0.7 to 1.0 ns ahead at the slow corner. Of the taps that a memory's chain has tried, the stage keeps the one nearest 0.8 ns among those inside the window, and the nearest of all only when none is inside: on run seward_eq 18 a band memory's two taps gave 0.692 and 0.934 ns, and the nearer one, outside the window, stopped the stage. A chain at the tree's spacing is as slow as the tree it bypasses. The router keeps a clock net on Metal4 and Metal5 only when it drives no register, and a lane's clock pin counts as one, so the top's drop buffers leave only a short stub into each lane's pin to the router's signal layers. The trunk report (scripts/trunk_report.py) lists every net with the trunk rule on the routed database and fails on any segment off Metal4 and Metal5, or narrower than the rule, except pieces of at most 10 um beside a pin.
+
+Antenna diodes at the blocks' edges
+-----------------------------------
+
+The abstract of a hardened block carries no antenna figures: the memories' LEF gives none for their pins, and OpenROAD's abstract of the lane gives none. The router's antenna check therefore counts neither the gates nor the wire inside a block, and nets across a block's edge can break the kit's rule in the layout while the check passes. On the layout of runs eq_lane 32 and seward_eq 20, a stricter copy of the kit's antenna deck, which counts a diode only from the metal that joins it, marks three memory address nets of the lane (ratios up to 264 on Metal4 against 200; a memory's own wire takes up to 41% of the limit) and 14 nets into the lanes at the top (up to 355 on Metal4). Those figures come from that check's report on the two layouts; ``make check-antenna`` below was written after them and was not run on those layouts, whose build is gone.
+
+At both levels the global-route stage therefore puts an sg13g2_antennanp beside each input pin of a hardened block, 4 um outside the block across its nearest edge, and beside each gate that a block's output drives, and legalizes them with every other cell held in place (flow/lib/diodes.tcl). Every ECO stage adds the diodes that its new gates lack before it legalizes and routes: a diode of the same net within 40 um counts, since the legalizer moved diodes up to 34 um from their places beside the lane's memories. The diode joins the net on the low metal wherever the router takes the wire, so a later reroute does not move the fault to another layer. ``make check-antenna`` runs the kit's deck with that edit on a level's GDS (the memories' and lanes' layouts included) and fails on any gate over a ratio of 220; ``make check-antenna-case`` shows it failing on a generated layout with a ratio of 55,388 on Metal2.
 
 Scan chains
 -----------

@@ -94,9 +94,14 @@ puts "tree nets: [llength $tree_nets]"
 # a buffer every 300 um, as in the lane: a sg13g2_buf_16 drives that much clock wire with a few
 # tens of ps of wire delay, and fewer levels leave less to the long-life derates' spread
 set clock_buffer_distance 300
+# Clustering exponent 2: the tree builder splits each level's sinks between two branches by a
+# min-cost flow whose integer costs are the distances to the power of the exponent, in units
+# of 18.9 um. Across the band's 5.7 mm the default exponent's costs reach 5e8 each, and on a
+# placement of the top the flow for the band's register tree had not ended after 65 minutes;
+# with exponent 2 the whole tree took under three minutes on the same placement.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -distance_between_buffers $clock_buffer_distance -apply_ndr none
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none -clustering_exponent 2
 set_propagated_clock [all_clocks]
 
 # The hclk pin's wire to its trees. The tree builder gives the clock gate u_cdc.u_held_config_gate
