@@ -70,12 +70,13 @@ KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= build/$(LEVEL)/6_final.gds
 ANTENNA_TOP ?= $(LEVEL)
 ANTENNA_OUT ?= build/$(LEVEL)/antenna
+ANTENNA_THREADS ?= 4
 .PHONY: check-antenna check-antenna-case
 check-antenna:
 	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd threads=$(ANTENNA_THREADS) \
 		-rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb > $(ANTENNA_OUT)/run.log 2>&1
 	python3 scripts/antenna_report.py --deck $(ANTENNA_OUT)/strict.drc $(ANTENNA_OUT)/antenna.lyrdb | tee $(ANTENNA_OUT)/summary.txt
 
