@@ -255,7 +255,7 @@ Antenna diodes at the blocks' edges
 
 The abstract of a hardened block carries no antenna figures: the memories' LEF gives none for their pins, and OpenROAD's abstract of the lane gives none. The router's antenna check therefore counts neither the gates nor the wire inside a block, and nets across a block's edge can break the kit's rule in the layout while the check passes. On the layout of runs eq_lane 32 and seward_eq 20, a stricter copy of the kit's antenna deck, which counts a diode only from the metal that joins it, marks three memory address nets of the lane (ratios up to 264 on Metal4 against 200; a memory's own wire takes up to 41% of the limit) and 14 nets into the lanes at the top (up to 355 on Metal4). Those figures come from that check's report on the two layouts; ``make check-antenna`` below was written after them and was not run on those layouts, whose build is gone.
 
-At both levels the global-route stage therefore puts an sg13g2_antennanp beside each input pin of a hardened block, 4 um outside the block across its nearest edge, and beside each gate that a block's output drives, and legalizes them with every other cell held in place (flow/lib/diodes.tcl). Every ECO stage adds the diodes that its new gates lack before it legalizes and routes: a diode of the same net within 40 um counts, since the legalizer moved diodes up to 34 um from their places beside the lane's memories. The diode joins the net on the low metal wherever the router takes the wire, so a later reroute does not move the fault to another layer. ``make check-antenna`` runs the kit's deck with that edit on a level's GDS (the memories' and lanes' layouts included) and fails on any gate over a ratio of 220; ``make check-antenna-case`` shows it failing on a generated layout with a ratio of 55,388 on Metal2.
+At both levels the global-route stage therefore puts an sg13g2_antennanp beside each input pin of a hardened block, 4 um outside the block across its nearest edge, and beside each gate that a block's output drives, and legalizes them with every other cell held in place (flow/lib/diodes.tcl). Every ECO stage adds the diodes that its new gates lack before it legalizes and routes: a diode of the same net within 40 um counts, since the legalizer moved diodes up to 34 um from their places beside the lane's memories. The diode joins the net on the low metal wherever the router takes the wire, so a later reroute does not move the fault to another layer. ``make check-antenna`` runs the kit's deck with that edit on a level's GDS (the memories' and lanes' layouts included) and fails on any gate over a ratio of 220; ``make check-antenna-case`` shows it failing on a generated layout with a ratio of 55,388 on Metal2. On runs eq_lane 33 and seward_eq 21 the flow placed 1,430 diodes in the lane and 2,208 at the top, and the check passes at both levels, with no gate over 201 (record "Antenna diodes at the blocks' edges and the hclk chains (runs eq_lane 33 and seward_eq 21)").
 
 Scan chains
 -----------

@@ -710,9 +710,36 @@ Each run that decided something has a record in this folder. Timing figures are 
      - not recorded
      - 0 markers; 0 antenna nets
      - 559,982
+   * - eq_lane 33, diodes at the blocks' edges (flow of commit f21d529), global route
+     - "Antenna diodes at the blocks' edges and the hclk chains (runs eq_lane 33 and seward_eq 21)"
+     - global route (repair skipped at the overflow)
+     - -1.158
+     - -97.9
+     - +0.004
+     - 549
+     - not run
+     - not measured
+   * - eq_lane 33, routed through the tie stage, final (whole sign-off run)
+     - "Antenna diodes at the blocks' edges and the hclk chains (runs eq_lane 33 and seward_eq 21)"
+     - final
+     - -0.111 (flow, unscaled extraction); sign-off -0.403 (26 endpoints)
+     - -0.396 (flow); sign-off -4.833
+     - +0.178 slow, +0.051 fast (flow); sign-off +0.075
+     - 549 (global route)
+     - 0 markers; 0 antenna nets; sign-off DRC and LVS pass, electrical open (3 transition pins); make check-antenna passes
+     - 1,371,676
+   * - seward_eq 21, hclk chains and clustering exponent 2, on the views of eq_lane 33, final
+     - "Antenna diodes at the blocks' edges and the hclk chains (runs eq_lane 33 and seward_eq 21)"
+     - final
+     - +0.302 (flow); sign-off +0.342
+     - 0
+     - +0.121 slow, +0.052 fast (flow); sign-off +0.086
+     - 85
+     - 0 markers; 0 antenna nets; make check-antenna passes
+     - 572,445
 
-signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 32 and seward_eq 20.
+signoff.csv is written by `signoff run signoff/eq_lane.toml --record` and `signoff run signoff/seward_eq.toml --record`; it holds the figures of the whole runs on runs eq_lane 33 and seward_eq 21.
 
-Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates), "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11), "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause), "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)" (the sizing stage, runs eq_lane 24 and seward_eq 13 to 15, and the scan ports of lanes 2 and 3 moved to the east edge) "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)" (repeaters and diodes in the sizing stage, runs eq_lane 25 and seward_eq 16, and the multiplier's path against the multiplier synthesized alone) "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)" (the skew stage, sign-off's capacitance scaling, runs eq_lane 26 and 27, and the top's runs 17 and 18 that did not finish) "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)" (wire loads on the skew stage's new nets, the memory clock tap inside its window, runs eq_lane 28 and seward_eq 19, and the failing lane paths by launch) "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)" (u_inverter's registered selects, the multicycle and false paths into the multiplier operands with their assertions, and runs eq_lane 29 to 31) and "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)" (the seven mends and their tests, the tie stage, the global-route band, and both levels' whole sign-off runs).
+Other records: "Quantization floor of the equalizer" (model), "Lane size at first synthesis and NUM_MULT" (synthesis), "eq_lane, power grid with Metal5 straps over the logic" (floorplan), "Floorplan check on a damaged database" (the floorplan check seen to fail) and "eq_lane, first global routes and where they overflow" (clock tree and global routing), "Lane clock tree at 300 um" (clock tree), "First routed pass" (detailed routing, repair on the routed database and sign-off), "Lane H-tree and second full pass" (register names, NW.b1, the lane's H-tree and run eq_lane 18), "Top, whole sign-off run", "Top mutants with the ceiling case", "Lane rtl check and the synthesis of arrays and constant flops" (synthesis), "Repair stage on run eq_lane 18, and the top on its views" (repair stage, the lane's whole run and run seward_eq 9), "Repaired lane in sign-off, top run 10, and local clock buffers in the lane" (second design repair, run seward_eq 10, flat timing, scan flush and the lane's local clock buffers), "eq_lane, placement parasitic estimates against extraction" (estimates), "Lane run 21 with copied clock gates and fitted estimates, and top run 11 on the new outline" (clock gate copies, no group balance, bounded repair at global route, runs eq_lane 21 and seward_eq 11), "Lane run 22 without sg13g2_buf_1 in the repair stage, and run 21 repeated" (the repair stage without sg13g2_buf_1, and its cause), "Sizing stage on the routed lane (run eq_lane 24), and the top on its views (runs seward_eq 13 and 14)" (the sizing stage, runs eq_lane 24 and seward_eq 13 to 15, and the scan ports of lanes 2 and 3 moved to the east edge) "Repeaters and diodes in the sizing stage (run eq_lane 25), and the top on its views (run seward_eq 16)" (repeaters and diodes in the sizing stage, runs eq_lane 25 and seward_eq 16, and the multiplier's path against the multiplier synthesized alone) "Skew stage on sign-off's parasitics (runs eq_lane 26 and 27), and the top on its views (run seward_eq 18)" (the skew stage, sign-off's capacitance scaling, runs eq_lane 26 and 27, and the top's runs 17 and 18 that did not finish) "Pin-box loads in the skew stage (run eq_lane 28), and the top on its views (run seward_eq 19)" (wire loads on the skew stage's new nets, the memory clock tap inside its window, runs eq_lane 28 and seward_eq 19, and the failing lane paths by launch) "Registered rounder selects and multicycle operand paths (runs eq_lane 29 to 31)" (u_inverter's registered selects, the multicycle and false paths into the multiplier operands with their assertions, and runs eq_lane 29 to 31) "Mended faults in one new layout (runs eq_lane 32 and seward_eq 20)" (the seven mends and their tests, the tie stage, the global-route band, and both levels' whole sign-off runs) and "Antenna diodes at the blocks' edges and the hclk chains (runs eq_lane 33 and seward_eq 21)" (diodes at the blocks' edges, the antenna check with diodes counted from their own metal, the hclk chains, the clustering exponent, and both levels' whole sign-off runs).
 
-The layout picture eq_lane_place.png shows run eq_lane 31 placed (made with flow/lib/picture.py from its 3_place database), and seward_eq_place.png run seward_eq 8 placed. eq_lane_route.png shows the routed lane of run eq_lane 31 after its skew stage (final database), and seward_eq_route.png the routed top of run seward_eq 19 after its skew stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
+The layout picture eq_lane_place.png shows run eq_lane 31 placed (made with flow/lib/picture.py from its 3_place database), and seward_eq_place.png run seward_eq 8 placed. eq_lane_route.png shows the routed lane of run eq_lane 33 after its tie stage (final database), and seward_eq_route.png the routed top of run seward_eq 21 after its skew stage, with the signal wires on Metal2 to Metal5 (Metal2 covers most of the lane at this scale).
